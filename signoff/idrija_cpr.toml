@@ -1,0 +1,29 @@
+include = "signoff/idrija_cpr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/idrija_cpr.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chained by location after the first global placement; the RTL ties scan_out low"
