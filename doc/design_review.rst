@@ -1,0 +1,166 @@
+Idrija-CPR design review
+========================
+
+The architecture was checked against the requirements before design work by working concrete cases through
+it, covering normal traffic, limits, mode changes, resets and the budgets. Each row below gives a case that
+failed, its severity, the change that fixed it and the test scenario (tests/cases/NAME.scn) or run (runs/) that
+covers it. A second set of cases, checked against the same architecture later, follows the first. Later work
+that changes the architecture is checked the same way.
+
+.. list-table:: Architecture cases
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two fully covered 4x4-rate beats are accepted on consecutive edges. Each needs four C2 cycles, the
+       registered frag_ready cannot refuse the second, and the second is written 13 cycles after its
+       acceptance. A lone 4x4 beat already lands at the tenth edge, so no transport stage is spare.
+     - serious
+     - The next value of frag_ready counts the beat accepted in the same cycle and stays low for k-1 cycles,
+       with k from that beat's own lanes. The pipeline has no spare stage.
+     - rates, workload (latency_cycles)
+   * - 2
+     - At 24 slots a fully covered 2x2-rate tile fills in 181 cycles in raster order and 256 in Morton order,
+       because a slot cycle that ends one quad and starts the next can put both on the same eight banks. With
+       eight crossbar colors, 25 to 31 slots are no faster, and a lone 4x4 beat lands 12 cycles after
+       acceptance.
+     - serious
+     - SLOTS stays 32, where the tile fills in 128 cycles. The planned size is corrected instead, and both
+       values are synthesized once to record the difference.
+     - workload (fill_cycles), synthesis at 32 and 24 slots (runs/)
+   * - 3
+     - Slots 0 and 9 request different words of bank 5. Slot 0 wins, but the stalled C4 keeps its state, so
+       slot 0 wins again in every later cycle and slot 9 is never written.
+     - serious
+     - A per-slot done mask in C4, written every cycle, removes the winners from the next arbitration.
+     - conflicts
+   * - 4
+     - C4 finds a conflict in cycle t while the registered frag_ready is high, so a beat is accepted at the
+       next edge, at which C0's clock gate is closed, and the beat is lost.
+     - serious
+     - The skid entries are written on the handshake outside the stall gate. Only C0's output register obeys
+       the stall.
+     - conflicts (frag_valid held high through the stall)
+   * - 5
+     - gpu_rst_n is asserted while C4 replays a conflict. The closed stage gates keep the synchronous reset
+       from C0 to C4, and the held quads are written into the memory after the clear pass.
+     - serious
+     - Every stage clock gate is enabled while the domain's synchronous reset is asserted.
+     - reset_gpu (reset in mid-replay)
+   * - 6
+     - CLEAR holds a non-default color and gpu_rst_n is pulsed alone. The clear pass after the reset uses the
+       reset value of CLEAR, because the next register transfer arrives later. A transfer that lands in
+       mid-drain also splits a tile's background between two colors.
+     - serious
+     - The clear pass runs on each rise of the applied ENABLE with the CLEAR of that set. A set is applied only
+       while the unit is idle, and the specification states when a CLEAR write first shows.
+     - config, reset_gpu (CLEAR changed before the reset)
+   * - 7
+     - store_ready falls for six cycles after beat 4. Beat 5 has been read and its words cleared, but the
+       output buffer is full, so it is lost. Stopping on a registered full flag instead slows the drain to 341
+       to 510 cycles.
+     - serious
+     - Reads are issued against free output buffer entries, counting reads in flight, and the buffer is as deep
+       as that loop (three beats).
+     - backpressure, workload (drain_cycles)
+   * - 8
+     - A bank register's clock-to-output at FF is about 52 ps. With the memory clocks 30 ps early at SS (about
+       16 ps at FF), hold at the memory inputs keeps about 8 ps in revision A and 3 ps in revision B, or -2 ps
+       with OCV. Revision B would then spend most of its 3% on some 1,400 memory inputs.
+     - serious
+     - The early arrival of the memory clocks is sized for at least 10 ps of hold slack at FF in revision A
+       (about 43 ps at SS) and checked in revision A's runs.
+     - clock tree run, hold at the memory inputs at FF (runs/)
+   * - 9
+     - Each of the 1,024 slot color bits drives 32 bank lanes (25 to 40 fF), which one RVT BUFx4 does in 91 to
+       112 ps at SS. That passes 150 ps and fails 100 ps, so revision B would need about 1,280 slew fixes
+       before any hold fix.
+     - serious
+     - The RTL bounds these fanouts (the C5 selection is organized by bank group). Revision A keeps ordinary
+       repair margins, and each of its runs counts the nets over 100 ps and the hold endpoints under 10 ps at
+       FF.
+     - placement run and ECO estimate (runs/)
+   * - 10
+     - A 10 um store strip beside the bank field gets no tap cells, so every cell in it breaks the tap rule.
+     - serious
+     - The strip is at least 14 um wide, and every channel beside a macro is at least 14 um or fully blocked.
+       The field and strip take about 75 um of the width.
+     - placement run and floorplan check (runs/)
+   * - 11
+     - fakeregfile_128x64 has separate rclk and wclk pins, so the tree drives 34 memory clock pins (about
+       850 fF), not 18.
+     - minor
+     - The clock plan counts 34 pins and gives both pins of a bank the same early arrival.
+     - clock tree run (runs/)
+   * - 12
+     - (xw 2, y 1) and (xw 4, y 4) share bank 6, so a 4-word x 4-row block that starts on row 1 conflicts.
+     - minor
+     - The property is stated for blocks aligned to 4 rows (and to 8 rows for 2 words x 8 rows) and proved in
+       the specification. Quads never start on other rows, because their origins are aligned.
+     - workload, conflicts
+   * - 13
+     - The rate memory has one 32-bit port, so a 128-bit beat takes four writes and the link runs at one beat
+       every four cycles. When the fill is an even number of records ahead, fill and loader want the same
+       memory.
+     - minor
+     - The link rate is stated, and the loader wins while the fill waits with rate_ready low.
+     - rate_ring
+
+.. list-table:: Further cases
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Fragments are backlogged and a set with ENABLE = 0 waits for a drain. In the first cycle after the
+       drain, frag_ready and frag_valid are high and no tile is open, so the set is applied at the edge that
+       opens the next tile. frag_ready then falls, the store beat never enters and the tile never closes. A
+       COMBINE change at that edge would also give the beat a piece count from the old mode.
+     - serious
+     - A changed set that waits while the unit is idle holds frag_ready low. It is applied after a whole cycle
+       with frag_ready low and the unit still idle, and frag_ready may rise in the next cycle.
+     - config
+   * - 15
+     - cfg_rst_n is asserted alone near the cfg_clk edge that loads the held set and raises the request. An
+       asynchronous assertion reaches the synchronously reset flops with the spread of the reset tree, so some
+       bits load 0 and others their value, and the gpu side may apply a set that no register held. RTL
+       simulation and timing analysis both miss it.
+     - serious
+     - Two plain flops follow each reset synchronizer, and all synchronous resets, clock-gate overrides and
+       output masks come from the second, so the assertion is synchronous and timed. The 8-cycle minimum
+       length covers the two extra edges.
+     - reset_cfg, reset_transfer, reset_both, reset paths in sign-off timing
+   * - 16
+     - Under COMBINE = sum, one half of a tile has 2x2 entries drawn at 1x1 and the other half 1x1 entries
+       drawn at 2x2. Every quad resolves to 2x2, but a bound from the record's largest entry charges the
+       second half four pieces a beat, and the tile fills in 320 cycles instead of 128.
+     - serious
+     - The piece count uses each lane's own image entry, selected by its origin bits x[5:3] and y[5:3] in the
+       acceptance cycle.
+     - rates
+   * - 17
+     - CLEAR changes while tile 5 is open. The set waits for tile 5's drain, which still writes the old color,
+       so the new color first shows in tile 7, not tile 6. A COMBINE write while idle is acknowledged at once,
+       and a tile sent 20 ns later still runs under the old mode, with no register to wait on.
+     - serious
+     - STATUS.PENDING reports written values that are not yet applied, and the transfer is acknowledged only
+       after the set is applied. The specification states that a CLEAR applied before tile n opens is first
+       seen in tile n+1.
+     - config
+   * - 18
+     - L2 has sent records 0 to 9 and the rate image is disabled for tiles 4 to 6. If disabled tiles take no
+       record, tile 7 takes record 4 and every later tile is off by three. If they take one, an L2 that sends
+       none while disabled leaves frag_ready low for good. The link carries no tile number to catch either.
+     - serious
+     - Every tile consumes exactly one record, whether the rate image is enabled or not, and L2 sends one
+       record for every tile.
+     - rate_ring

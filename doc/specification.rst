@@ -1,0 +1,586 @@
+Idrija-CPR specification
+========================
+
+Idrija-CPR is the coarse-pixel resolve unit for variable-rate shading in a mobile GPU. The GPU carries eight
+of them, one per shader core. The unit takes up to two coarse quads per cycle from the shader export, expands
+each coarse pixel into its footprint of 1x1 to 4x4 fine pixels, and writes the colors into a 64x64 tile of
+RGBA8 pixels held in 16 banks of tile memory. When the export ends the tile, the unit streams it out as 256
+beats of 16 pixels and leaves every word of the tile memory at the clear color for the next tile.
+
+The datapath runs on gpu_clk at 1.0 GHz and a small register file runs on cfg_clk at 100 MHz. The block is
+implemented flat in ASAP7 as one level, idrija_cpr, with about 50,000 standard cells and 18 SRAM macros. The
+ports, registers and the exact resolution rules are given in the Idrija-CPR interface specification, and the
+notes for the GPU top level in the Idrija-CPR integration notes.
+
+Function
+--------
+
+A fragment beat carries one quad in each valid lane. A quad has an origin in fine pixels, a draw rate, four
+colors and 16 coverage bits for each of its four coarse pixels. The rate unit looks up the rate image entry
+that covers the quad's 8x8 pixel region in the current tile record, combines it with the draw rate by the
+mode in COMBINE, and reduces an aspect ratio of 4 to 2. The combined rate gives a footprint of W x H fine
+pixels per coarse pixel, and the quad covers 2W x 2H fine pixels aligned down to that size.
+
+.. list-table:: Footprints after aspect reduction
+   :header-rows: 1
+
+   * - Footprint (W x H)
+     - Area A
+     - Slots per quad (4A)
+     - Quad size in words x rows
+   * - 1x1
+     - 1
+     - 4
+     - 1 x 2
+   * - 2x1, 1x2
+     - 2
+     - 8
+     - 2 x 2, 1 x 4
+   * - 2x2
+     - 4
+     - 16
+     - 2 x 4
+   * - 4x2, 2x4
+     - 8
+     - 32
+     - 4 x 4, 2 x 8
+   * - 4x4
+     - 16
+     - 64
+     - 4 x 8
+
+Each covered fine pixel is written with its coarse pixel's color, and uncovered ones are left as they are.
+Program order is beat order, and lane 0 before lane 1 within a beat. On one pixel the last write in program
+order wins. A beat with frag_store set ends the tile after its own quads, and the drain then streams the tile
+out through the store link. Rate records come from L2 ahead of the tiles, one record of 64 four-bit entries per
+tile, and wait in a ring of two rate memories.
+
+Pipeline
+--------
+
+The datapath is eight stages deep. A beat accepted at edge A is in C0 after A, in C1 after A+1, and its first
+piece is in C2 after A+2.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Work
+   * - C0
+     - cpr_frag_in
+     - Two-entry skid buffer written on the handshake, then the input register. frag_ready is a register here.
+   * - C1
+     - cpr_rate
+     - Image entry of each lane from the current tile record, combiner, aspect reduction.
+   * - C2
+     - cpr_expand
+     - Footprint, origin alignment, coverage masking, slot allocation by prefix count. A beat of more than
+       32 slots is split into pieces over several cycles, in order.
+   * - C3
+     - cpr_xbar
+     - Broadcast crossbar. Each of the 32 fine-pixel slots takes one of the beat's 8 coarse colors.
+   * - C4
+     - cpr_merge
+     - Bank decode, conflict check, winner per bank, word join, per-slot done mask.
+   * - C5
+     - cpr_merge
+     - Per bank, two 32-bit pixel lanes, two pixel enables and a 7-bit word address, registered near the
+       merge.
+   * - C6
+     - cpr_bank (x16)
+     - Write register beside each memory, mask expansion from 2 pixel enables to 64 mask bits. C5 to C6 is
+       the single transport cycle to the farthest bank, about 125 um.
+   * - C7
+     - cpr_sram_tile
+     - Memory write edge.
+
+C4 finds, for each bank, the oldest pending slot's word. All pending slots on that bank and word join it and
+win, and within the joined word the youngest slot wins on a shared pixel. Winners are marked in a per-slot done
+mask, which is written every cycle on its own enable. While any slot is still pending, C0 to C4 hold and the
+pending slots compete again in the next cycle. C5 and later stages never stall. The stall is computed in C4 in
+one cycle and sets the next value of frag_ready to 0.
+
+Stages C0 to C4 are clocked through cpr_icg clock gates. Each gate is enabled when its stage advances or when
+the domain's synchronous reset is asserted, so a reset reaches a stalled stage. The skid entries are written
+on the handshake outside the stall gate, because the registered frag_ready can already be high in the cycle
+in which the stall is found, and a beat accepted at the next edge must be kept.
+
+Slot stream and split beats
+---------------------------
+
+A beat's slot stream is lane 0's quad (if valid) followed by lane 1's quad. A quad gives 4A slots, coarse
+pixel p = 0 to 3 in turn and, within p, the fine pixels in raster order. Slots are allocated for every
+footprint position, covered or not, and the uncovered ones are masked in the merge. With S slots in the beat,
+the beat takes k = max(1, ceil(S/32)) slot cycles in C2, and piece j carries stream positions 32j to 32j+31.
+A slot cycle therefore holds pieces of at most two quads, both from one beat.
+
+.. list-table:: Pieces k per beat by the footprint area of each lane (0 where the lane is not valid)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - A0 \\ A1
+     - 0
+     - 1
+     - 2
+     - 4
+     - 8
+     - 16
+   * - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+   * - 1, 2, 4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 3
+   * - 8
+     - 1
+     - 2
+     - 2
+     - 2
+     - 2
+     - 3
+   * - 16
+     - 2
+     - 3
+     - 3
+     - 3
+     - 3
+     - 4
+
+SLOTS is a parameter of the expander, crossbar and merge, and the design point is 32. A fully covered
+2x2-rate tile has 4096 fine pixels, 128 beats of two quads and 32 slots each, so it fills in 128 cycles when
+the beats are conflict-free, which the bank mapping guarantees for two quads side by side or stacked. With an
+eight-color crossbar a slot cycle takes colors from at most two quads, so 25 to 31 slots fill no faster than
+24. At 24 slots the same tile needs 171 to 256 cycles depending on quad order, and two 4x4 quads take six
+pieces, which breaks the ten-cycle bound below. The block is synthesized once at 24 slots to record the size
+difference, and SLOTS stays 32.
+
+The ten-cycle bound
+-------------------
+
+Without bank conflicts, every accepted beat must be written into tile memory within 10 cycles of its
+acceptance. Piece i of a beat accepted at edge A is loaded into C2 at A+2+i and reaches the memory write edge
+at A+7+i, provided C2 is free when the beat arrives. The largest beat has k = 4 (two 4x4 quads), so its last
+piece lands at A+10 and no stage can be added to the pipeline.
+
+C2 is kept free by the registered frag_ready. In the cycle that ends with the acceptance at A, the next value
+of frag_ready is computed from the beat on the port: each lane's draw rate, that lane's own image entry from the
+current record (selected by its origin bits x[5:3] and y[5:3]), COMBINE, CTRL.RATE_ENABLE and the aspect
+reduction. These give the real piece count k. frag_ready is loaded with 0 at A when k > 1 and stays 0 in the
+cycles ending at A+1 to A+k-1. The next beat is accepted at A' >= A+k and needs C2 at A'+2 >= A+k+2, one edge
+after the last piece of the previous beat was loaded at A+k+1. No beat waits for C2, so the bound holds for
+every sequence of conflict-free beats.
+
+A ready that counted the beat only one cycle later would let a second beat in at A+1. With two 4x4 beats accepted
+at A and A+1, the second would reach C2 at A+6 and its last piece would land at A+14, 13 cycles after its
+acceptance. A bound taken from the largest entry of the record instead of each lane's own entry would keep the
+limit but cost fill rate. Under COMBINE = sum, a tile whose left half has 2x2 entries drawn at 1x1 and whose
+right half has 1x1 entries drawn at 2x2 resolves to 2x2 everywhere, yet would be charged four pieces per
+right-half beat and fill in 320 cycles instead of 128.
+
+The combinational path from the fragment inputs through the entry lookup, the combiner and the piece count
+into frag_ready is the longest input path of the block. It has the cycle less the 350 ps input budget and the
+30 ps uncertainty, 620 ps.
+
+Tile memory and bank mapping
+----------------------------
+
+Tile memory is 16 banks of fakeregfile_128x64 (1R1W with a bit mask, 8.36 x 33.6 um). A word holds the pixel
+pair (2*xw, y) in bits [31:0] and (2*xw+1, y) in bits [63:32], with xw = x >> 1 in 0 to 31. The mapping is
+
+.. code-block:: text
+
+   bank    = {y[1], y[0] ^ xw[2], xw[1] ^ y[2], xw[0]}
+   address = {y[5:2], xw[4:2]}
+
+The mapping is one to one. The address gives y[5:2] and xw[4:2], the bank gives y[1] and xw[0] directly, and
+then y[0] = b2 ^ xw[2] and xw[1] = b1 ^ y[2]. The 2048 words therefore fill the 16 x 128 words of the banks.
+A set of words is written in one cycle without conflict when no two of them share a bank.
+
+Aligned 4-word x 4-row block. Take words xw = c to c+3 (any c) on rows 4q to 4q+3. Let two words of the block
+share a bank. Then y[1], xw[0] and xw[1] ^ y[2] are equal, and y[2] is constant in the block, so xw[1:0] is
+equal. Four consecutive values of xw differ in xw[1:0], so xw is equal, hence xw[2] is equal and y[0] is equal
+through bit 2 of the bank. With y[1] and y[5:2] equal, the rows are equal. The 16 words use 16 banks. The proof
+needs y[2] constant, so it holds only for blocks that start on a row divisible by 4. The unaligned block at
+words 1 to 4 and rows 1 to 4 holds (xw 2, y 1) and (xw 4, y 4), which are both in bank 6.
+
+Aligned 2-word x 8-row block. Take words c and c+1 on rows 8q to 8q+7. The two words differ in xw[0], which
+is bank bit 0. Within one word column xw[2] and xw[1] are fixed, so (y[2], y[1], y[0]) maps one to one onto
+(b1, b3, b2), and the eight rows use eight banks. The 16 words use 16 banks. The proof needs only that y[2:0]
+takes each value once, so it holds for any 8 consecutive rows as well.
+
+8-word row segment. Take words c to c+7 of one row. Bank bit 3 is y[1] for all of them, and (xw[2], xw[1],
+xw[0]) maps one to one onto (b2, b1, b0) because y is fixed. Eight consecutive words take each value of
+xw[2:0] once, so they use eight banks, banks 0 to 7 on rows with y[1] = 0 and banks 8 to 15 otherwise.
+
+These properties cover the usual beats. A 2x2-rate quad is 2 words x 4 rows aligned to 4 rows, two of them side
+by side make an aligned 4 x 4 block, and two stacked make 8 consecutive rows. A 4x2-rate quad is an aligned
+4 x 4 block, a 2x4-rate quad an aligned 2 x 8 block, and each piece of a 4x4-rate beat covers coarse pixels
+(0, 1) or (2, 3) of one quad, an aligned 4 x 4 block. Smaller quads fit inside these blocks. Two quads far
+apart, and pieces that mix rates (a 2x2 quad followed by half of a 4x4 quad, for example), can conflict and are
+replayed. The row-segment property lets the drain read one segment of a row per cycle.
+
+Rate record ring
+----------------
+
+The rate image is held in two fakeram7_256x32 (one 32-bit read/write port, 8.36 x 42.0 um). Record n,
+counted from 0 after a gpu reset, is written to memory n mod 2 in slot (n/2) mod 32, at words slot*8 to
+slot*8+7. Each memory has 32 slots of 8 words, so the ring holds 64 records that the loader has not yet read,
+and rate_ready is low while it is full. A 128-bit beat from L2 takes four 32-bit writes, so the link runs at
+most one beat every four cycles, 8 cycles a record. At about 390 cycles per tile at full rate the link stays
+far ahead of the tiles.
+
+The loader reads the next tile's record (eight reads) into a second 256-bit register while the current tile
+runs, and the current record register takes it at the tile boundary. Consecutive records are in different
+memories, so the loader and the fill meet on one memory only when the fill is an even number of records ahead.
+In that cycle the loader wins and the fill write waits, and rate_ready stays low while the fill buffer is
+occupied. frag_ready is low while the record of the tile that is open, or that the next beat would open, has
+not been loaded.
+
+The link carries no tile number, so the unit and L2 must agree on the count. A tile consumes its record
+whether CTRL.RATE_ENABLE is 1 or 0, and L2 sends one record for every tile. If a disabled image skipped
+records, the first tile after re-enabling would take a stale record and every later tile would be off by the
+skipped count.
+
+Store interlock and drain
+-------------------------
+
+frag_store travels down the pipeline as a marker on the last piece of the store beat. The drain starts at the
+edge D at which the marker leaves C6, which is A+6+k for a store beat accepted at A with k pieces and no
+conflicts. Replays delay the marker with the writes ahead of it, so the drain always follows the tile's last
+write. frag_ready is low from the acceptance of the store beat until the drain has read and cleared every word.
+
+The drain reads beat b (row b >> 2, segment b & 3, eight words) from eight banks at once. Its read address
+registers are loaded at D, the memories read at D+1, the bank read registers load at D+2, the rotated beat
+enters the output buffer at D+3, and the first beat is transferred at D+4 when store_ready is high. The
+words read at edge R are written back with the applied CLEAR at R+1 through their write ports, which the
+pipeline no longer uses. With store_ready high the reads run at D+1 to D+256, the clear writes end at D+257,
+when the tile closes, and beat 255 leaves at D+259.
+
+For a one-piece last beat accepted at A and an empty store beat at A+1, D = A+8 and the first store beat is
+transferred at A+12. This is the latency_cycles figure of the interface specification.
+
+Reads are issued only against free entries of the output buffer, counting the reads in flight. The loop from a
+freed entry to the next beat entering the buffer is about three cycles, and the buffer is that deep (three
+beats of 512 bits), so the drain keeps one beat per cycle with store_ready high and never overruns when it falls.
+A destructive read that stopped on a registered full flag would lose a beat on a late stop, and a more careful
+stop on that flag would slow the drain to 341 to 510 cycles.
+
+Clear pass
+----------
+
+After a gpu reset the tile memory holds unknown data. Each time the applied CTRL.ENABLE rises, cpr_store
+writes the applied CLEAR into all 16 x 128 words, one word per bank per cycle, in 128 cycles, and frag_ready is
+low until the pass ends. The pass uses the CLEAR of the same register set that raised ENABLE. From then on each
+drain leaves the memory at the CLEAR applied during that tile, so the background of a tile is the CLEAR that
+was applied when the previous tile was drained, or the pass's CLEAR for the first tile after it.
+
+Register transfer
+-----------------
+
+cpr_regs holds CTRL, COMBINE and CLEAR on cfg_clk, and cpr_cfg_rx holds the applied copy on gpu_clk. A
+four-phase handshake carries the 37-bit register set, with req and ack each crossing through a two-flop
+synchronizer. The cfg side repeats the transfer without end, so the gpu side converges to the register values
+after a reset of either domain. The snapshot register holds still from before req rises until ack is seen,
+and its paths into the gpu domain are bounded by a maximum delay of one gpu_clk period, so the snapshot is
+stable before the synchronized req is seen.
+
+A captured set that equals the applied set is acknowledged at once. A changed set is applied only at an idle
+point, with no tile open and no drain or clear pass running. When such a set waits and the unit is idle,
+frag_ready is held low, and the set is applied at the end of a cycle in which frag_ready was low and the unit
+was still idle. This avoids a beat that opens a tile under a set that changes in the same edge, which could
+disable the unit in mid-tile (the store beat would never be accepted) or give the beat a piece count from the
+old mode. Every tile is therefore resolved and drained under one applied set.
+
+The gpu side acknowledges after applying, so STATUS.PENDING (dirty or in flight) reads 0 only when every
+written value is in force. Software writes its registers, waits for PENDING = 0 and then starts the tiles that
+must use them. A CLEAR applied before tile n opens is written by tile n's drain, so it is first seen as the
+background of tile n+1, or of tile n when the same set raised ENABLE and ran a clear pass.
+
+The time to PENDING = 0 follows from the crossing. A level crossing into cfg_clk is seen after 2 or 3 edges,
+and the gpu side answers a change of req within about 5 ns (synchronizer, capture, one cycle with frag_ready
+low, apply), which is less than one cfg_clk cycle. The cfg side repeats the transfer without pause, so a write
+usually finds a transfer in flight. That transfer ends after up to 3 edges to see ack rise, 1 to drop req, 1
+for the gpu answer and up to 3 to see ack fall. The next snapshot then takes 1 edge to load, 1 for the gpu
+answer, up to 3 to see ack and 1 to clear the in-flight flag. With the unit idle, PENDING therefore falls
+within about 14 cfg_clk cycles of the write. One transfer takes 6 to 8 cfg_clk cycles, so after a gpu reset alone
+the held set arrives within about 80 gpu_clk cycles.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - gpu_clk
+     - 1.0 ns (10 ns in shift mode)
+     - Datapath, memories, store, cpr_cfg_rx. Root on the north edge west of the keep-out.
+   * - cfg_clk
+     - 10 ns
+     - cpr_regs only. Asynchronous to gpu_clk. Pin on the south edge with its own small tree.
+
+Each domain has its own active-low reset. cpr_rst_sync has two flops with asynchronous reset (the only ones in
+the design), which give rst_async_n, asserted at once and released after two edges. Two plain flops follow and
+give rst_core_n, which is asserted and released synchronously. All synchronous resets and clock-gate overrides
+use rst_core_n. The handshake outputs (frag_ready, rate_ready, store_valid and reg_ack) are ANDed with
+rst_async_n and rst_core_n, so they fall at once on assertion and stay low until the core reset is released.
+Because the core reset is asserted through two flops, a reset that falls near the edge at which cfg_clk loads the
+snapshot cannot leave some bits loaded and others cleared. An asynchronous assertion into the D logic of
+synchronously reset flops would do that, and neither RTL simulation nor timing analysis would show it.
+
+.. list-table:: Reset timing, counted in edges of the domain's own clock
+   :header-rows: 1
+
+   * - Signal
+     - Low from
+     - High again at
+   * - rst_async_n
+     - The fall of the pin
+     - Edge 2 or 3 after the pin rises
+   * - rst_core_n
+     - Edge 2 or 3 after the pin falls
+     - Edge 4 or 5 after the pin rises
+   * - frag_ready, rate_ready, store_valid, reg_ack
+     - The fall of the pin
+     - Edge 4 or 5 after the pin rises
+
+A reset pin held low for L cycles therefore gives at least L+1 edges of synchronous reset with every clock gate
+open. Every flop of the domain has a synchronous reset, so one such edge clears them all, and the strict need
+is three edges after the fall of the pin. The minimum length is 8 cycles of the domain's own clock, with that
+clock running, which leaves a margin of five edges for the spread of the reset tree and at least 9 edges of
+reset. The handshake needs no help from the other domain. After release the gpu side waits for a rising edge of
+the synchronized req, and the cfg side waits for the synchronized ack to reach the level that its phase
+expects, so that either side can restart from any state of the other. The effect of each reset alone is
+listed in the interface specification.
+
+With test_mode = 1, cpr_rst_sync passes the raw pin to both outputs, so scan controls the resets directly.
+
+Modes and scan
+--------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - gpu_clk 1.0 ns, cfg_clk 10 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns
+
+Every flop except the two asynchronous-reset flops of each cpr_rst_sync is a scan flop. The chains hold one
+clock domain each, so no lockup latches are needed. They are stitched by location after the first global
+placement into 16 chains of gpu_clk flops on scan_in[15:0] and scan_out[15:0] and one chain of cfg_clk flops
+on bit 16. About 10,000 to 11,000 gpu_clk flops give 625 to 690 per chain, under the limit of about 700, and
+a load takes about 7 us at 100 MHz. cpr_icg wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which
+opens every gate during shift. In the RTL the scan ports exist and scan_out is tied low.
+
+Floorplan
+---------
+
+The outline comes from a starting utilization of 46%, counting standard cells and macros over the core area,
+measured on the scan netlist before placement. The macros take 16 x 8.36 x 33.6 + 2 x 8.36 x 42.0 = 4,494 +
+702 = 5,197 um2. Cell area is estimated at 7,000 to 8,500 um2 until the first synthesis, and the outline is
+fixed from the measured figure at RTL freeze. The core is taller than wide, height/width 1.15 to 1.25, because
+the east edge carries 515 pins and four stacked banks below the keep-out.
+
+.. list-table:: Core outline at 46% utilization (estimate)
+   :header-rows: 1
+
+   * - Cell area (um2)
+     - Core area (um2)
+     - Width x height at 1.15 (um)
+     - at 1.20 (um)
+     - at 1.25 (um)
+   * - 7,000
+     - 26,510
+     - 152 x 175
+     - 149 x 178
+     - 146 x 182
+   * - 8,500
+     - 29,780
+     - 161 x 185
+     - 158 x 189
+     - 154 x 193
+
+The floorplan follows the data flow from west to east.
+
+- Fragment input, skid and rate lookup sit along the west edge, and the expander, crossbar and merge in the
+  centre. The centre's density is capped at about 60% so that the buffers of later hold and slew fixes fit
+  there.
+- Tile memory fills the east half as two double columns. Each double column is two columns of four banks
+  facing a shared logic channel of 14 um, with the west column in MY (pins east) and the east column in R0
+  (pins west). The write registers, read registers and hold cells sit in the channels. A double column is
+  2 x 8.36 + 14 = 30.7 um wide, and the field is four banks high, 4 x 33.6 = 134.4 um plus spacing, about
+  140 um. It ends below the keep-out's lower edge, which lies 148 to 163 um above the south edge.
+- A strip of at least 14 um along the east edge holds the store output buffer. The field and the strip take
+  2 x 30.7 + 14 = 75.4 um of the width.
+- The rate memories stand upright near the south edge, west of centre, facing each other across the rate
+  logic, with the rate pins below them. The register port and cfg logic sit in the south-west corner.
+- The keep-out is the 30 x 30 um north-east corner, held clear of cells, pins and M1 to M7 routing for the
+  GPU's clock PLL. It is a hard placement blockage and a routing blockage on M1 to M7.
+- Macros are placed only in R0 or MY, on the placement grid. Every channel beside a macro is at least 14 um
+  wide or fully blocked, because narrower rows get no tap cells.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch (um)
+   * - West
+     - ``frag_`` (420 inputs and frag_ready)
+     - 421
+     - 0.42 over 178
+   * - East
+     - store_valid, store_last, store_data, store_ready
+     - 515
+     - 0.29 over 148, below the keep-out
+   * - South
+     - ``rate_``, ``reg_``, cfg_clk, cfg_rst_n
+     - 203
+     - 0.73 over 149
+   * - North
+     - gpu_clk, gpu_rst_n, scan_en, test_mode, scan_in, scan_out
+     - 38
+     - west of the keep-out
+
+Pins lie on M4 and M6 on the east and west edges and on M5 and M7 on the north and south edges. The east pitch
+of 0.29 um is six M4 tracks.
+
+Clock tree
+----------
+
+The gpu_clk tree is built from the north pin for 60 ps of transition at the slow corner, with clock wires
+estimated on M5. It drives 10,000 to 11,000 flop clock pins and 34 memory clock pins, the rclk and wclk of each
+bank and the clk of each rate memory (about 850 fF). The memory pins hang on the register tree rather than on
+a separate macro tree, and both pins of a bank get the same early arrival.
+
+Hold at the memory inputs sets that early arrival. The figures below rest on the memories' typical-only
+Liberty and are estimates.
+
+.. list-table:: Hold at the memory inputs at FF (estimate)
+   :header-rows: 1
+
+   * - Term
+     - Figure
+   * - Memory hold requirement, 50 ps typical, derated 10%
+     - 55 ps
+   * - Bank register clock-to-output at FF
+     - 52 ps
+   * - Revision A uncertainty
+     - 5 ps
+   * - OCV on the non-common clock path
+     - about 5 ps
+   * - Required slack in revision A
+     - 10 ps
+   * - Early arrival needed at FF, 10 + 55 + 5 + 5 - 52
+     - 23 ps
+   * - Early arrival at SS, at an SS/FF delay ratio of about 1.9
+     - about 43 ps
+
+Revision B keeps revision A's clock tree and checks hold with 10 ps of uncertainty, so the 10 ps of slack in
+revision A leaves 5 ps there without a fix at any of the 2,388 memory inputs (16 x 144 + 2 x 42). An arrival of
+30 ps at SS would leave about 3 ps before OCV in revision B, and the ECO would then spend most of its budget on
+memory inputs. The setup paths into the memories lose the same early arrival, which the short C6 hop and the
+store's address registers can afford. Revision A's runs check the slack at every memory input.
+
+Power grid
+----------
+
+Standard-cell rows take their supply from rails on M1 and M2. Straps run sparsely on M5 to M7 and wide on M8
+and M9, and the block's supply pins are its M9 straps. Each memory has horizontal M4 supply pins, which M5
+straps cross. Signals use M1 to M7.
+
+The static drop limit is 3% of 0.7 V, 21 mV on each rail, counted from the M9 pins. The memories are counted at
+their specified power, 16 x 1.5 mW + 2 x 1.0 mW = 26 mW or 37 mA at 0.7 V. Of that, 24 mW (34 mA) is drawn in
+the bank field, so the M5 to M7 straps are closer together over the field than over the logic.
+
+Sizes and margins
+-----------------
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Fill of a 2x2-rate tile
+     - 128 cycles
+     - 4096 fine pixels / 32 slots, one conflict-free piece per beat
+   * - Drain
+     - 256 cycles
+     - 2048 words / 8 words per beat, one beat per cycle
+   * - Clear pass
+     - 128 cycles
+     - 128 words per bank, 16 banks in parallel
+   * - First store beat after the last quad
+     - 12 cycles
+     - D = A+8, first transfer at D+4
+   * - Tile period at full rate
+     - about 390 cycles
+     - 128 (fill) + 1 (store beat) + 7 (to D) + 257 (drain and clear)
+   * - Rate link
+     - 4 cycles a beat, 8 a record
+     - one 32-bit write per cycle into one rate memory
+   * - Rate ring
+     - 64 records
+     - 2 memories x 32 slots of 8 words
+   * - Flops
+     - 10,000 to 11,000
+     - stage registers C0 to C6 with the skid (about 6,300), bank read registers (1,024), output buffer
+       (3 x 513), two records and the fill buffer (640), control and cfg (about 500)
+   * - Port budget inside the cycle
+     - 620 ps in, 620 ps out
+     - fragment link, 1000 - 350 - 30 ps
+   * - Setup
+     - 970 ps
+     - 1000 ps less 30 ps uncertainty, with 5% derate on cells and nets and 10% on the memories
+   * - ECO limit for revision B
+     - about 1,500 instances
+     - 3% of about 50,000
+
+Revision B is an ECO on revision A's routed database that tightens data transition from 150 ps to 100 ps and
+hold uncertainty from 5 ps to 10 ps, touching at most 3% of instances. Its expected size is the number of
+nets over 100 ps at SS plus the hold endpoints under 10 ps at FF in revision A, and every revision A run
+reports both. The slot color nets are the likeliest slew fixes. Each of the 1,024 slot color bits feeds 32
+bank lanes (25 to 40 fF), which one RVT BUFx4 drives in 91 to 112 ps at SS, so about 1,280 fixes would come
+before any hold fix. The C5 selection is therefore organized by bank group to bound these fanouts in the RTL,
+and revision A keeps ordinary repair margins rather than revision B's figures.
+
+Verification
+------------
+
+A Python reference model of this specification (model/cpr_ref.py) gives the expected tiles. A separate
+generator writes fixed scenario files into tests/cases/ with those tiles, and the SystemVerilog testbench,
+written from the interface specification by an author other than the RTL's, plays them with nothing random
+inside it. A failure therefore replays cycle for cycle. The split between the scenario writer and the player
+follows *VHDLで作る AXI Bus Function Model「Dummy_Plug」の紹介* (an introduction to Dummy_Plug, an AXI bus
+function model written in VHDL), section "Dummy_Plug の設計方針" (design policy of Dummy_Plug). The workload
+run prints fill_cycles, drain_cycles and latency_cycles and gives the switching activity for power.
+
+Decisions from the protocol models
+----------------------------------
+
+The configuration handshake under independent resets and the pipeline from C0 to C7 with the registered
+frag_ready, the skid, split beats, the done mask, the stall and the store marker are model-checked. The rules
+they check are the ones stated above. The models, what they leave out and what they found are described in
+model/README.rst.
