@@ -4,8 +4,9 @@ Idrija-CPR design review
 The architecture was checked against the requirements before design work by working concrete cases through
 it, covering normal traffic, limits, mode changes, resets and the budgets. Each row below gives a case that
 failed, its severity, the change that fixed it and the test scenario (tests/cases/NAME.scn) or run (runs/) that
-covers it. A second set of cases, checked against the same architecture later, follows the first. Later work
-that changes the architecture is checked the same way.
+covers it. A second set of cases, checked against the same architecture later, follows the first, and a third
+set comes from the protocol models' counterexamples. Later work that changes the architecture is checked the
+same way.
 
 .. list-table:: Architecture cases
    :header-rows: 1
@@ -164,3 +165,31 @@ that changes the architecture is checked the same way.
      - Every tile consumes exactly one record, whether the rate image is enabled or not, and L2 sends one
        record for every tile.
      - rate_ring
+
+.. list-table:: Cases from the protocol models
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A transfer runs with req high. gpu_rst_n is pulsed and released while req is still high, so the gpu
+       side sees a new rising edge of the synchronized req one edge after its release. In that gpu_clk period
+       cfg_rst_n is asserted, and because it also resets the snapshot register, the snapshot changes less than
+       one gpu_clk period before it is captured. The gpu side applies a torn set that mixes bits of CLEAR and COMBINE and that no register held.
+     - serious
+     - The snapshot register has no reset and is written only when a transfer loads it. A cfg reset clears
+       CTRL, COMBINE, CLEAR, req and the in-flight flag and sets dirty, so PENDING reads 1.
+     - reset_transfer, protocol model (make model)
+   * - 20
+     - A changed set waits for an open tile to close, and cfg_rst_n drops req. After the reset the cfg side
+       loads the reset set and raises req again. The tile closes, the gpu side applies the old set and raises
+       ack, and the cfg side takes that ack as the answer to its new request. PENDING reads 0 while the set
+       from before the reset is applied, and the new request can be lost.
+     - serious
+     - When the synchronized req falls while a captured, changed set waits, the gpu side drops the set, raises
+       no ack and waits for the next request. The cfg side repeats the transfer after its reset.
+     - reset_cfg, protocol model (make model)

@@ -50,7 +50,8 @@ A usual start is as follows.
    clear pass of 128 cycles and until the first record has been loaded.
 
 After gpu_rst_n alone the open tile is lost, a drain in progress stops without store_last, and the block
-applies the held registers again by itself. After cfg_rst_n alone the registers return to 0, so the unit stops
+applies the held registers again by itself. STATUS.PENDING can read 0 before that has happened, but frag_ready
+stays low until it has. After cfg_rst_n alone the registers return to 0, so the unit stops
 accepting fragments once the open tile has closed, until software writes them again.
 
 test_mode must be 0 in functional operation, because it makes the resets bypass their synchronizers.

@@ -320,14 +320,17 @@ cycle.
 - The gpu domain is in reset (the output is masked, see Resets) or the applied CTRL.ENABLE is 0.
 - A clear pass runs.
 - The record of the open tile, or of the tile that the next beat would open, has not been loaded.
-- A changed register set waits while no tile is open. frag_ready is then 0 for at least one cycle before the
-  set is applied.
-- A bank conflict holds the pipeline, and afterwards until the beats accepted under the stall have left the
-  skid buffer.
+- A changed register set waits while the unit is idle, with no tile open and no drain or clear pass running.
+  This condition is taken from the state after the edge, so frag_ready is already 0 in the first such cycle
+  after a drain ends. The set is applied at the end of a cycle with frag_ready 0, so the applied CTRL.ENABLE
+  is 1 whenever a tile is open.
+- A bank conflict holds the pipeline.
 
 No accepted beat is lost or reordered.
 
-Without bank conflicts, every accepted beat is written into tile memory within 10 cycles of its acceptance.
+In a stream that has had no bank conflict since the pipeline was last empty, every accepted beat is written
+into tile memory within 10 cycles of its acceptance. After a conflict a later beat can take longer, until the
+pipeline has emptied again, but order and data are kept.
 
 Rate link
 ---------
@@ -342,7 +345,9 @@ tile, including tiles drawn with the rate image disabled and tiles that are only
 L2 starts again with the record of the next tile that the export will send.
 
 The block stores up to 64 records ahead of the loader. rate_ready is low while that ring is full, and the link
-takes at most one beat every four cycles. A tile whose record has not arrived is held off by frag_ready.
+takes at most one beat every four cycles. While no tile runs the block holds at most 66 records, 64 in the ring
+and one each in the next and current record registers, so rate_ready is low for the first beat of the 67th. A
+tile whose record has not arrived is held off by frag_ready.
 
 Store link
 ----------
@@ -403,14 +408,14 @@ at the completing edge. A read returns its data on reg_rdata in the cycle in whi
      - Read 0. Writes are acknowledged and ignored.
 
 Unused bits read 0 and ignore writes. A read of CTRL, COMBINE or CLEAR returns the last value written, whether
-or not it has been applied.
+or not it has been applied. A write to STATUS is acknowledged and ignored and does not set PENDING.
 
 The block applies CTRL, COMBINE and CLEAR as one set in the gpu domain. A write to any of them sets PENDING at
 its completing edge. PENDING returns to 0 when every value written so far has been applied, and the block then
 resolves every tile that opens with those values. It applies a changed set only while no tile is open and no
 drain or clear pass runs, so each tile is resolved and drained under one applied set. With the unit idle,
 PENDING returns to 0 within about 14 cfg_clk cycles of the write. While a tile is open it stays 1 until that
-tile has closed.
+tile has closed. After a gpu reset alone PENDING is not exact, as described under Resets.
 
 Where requests meet
 -------------------
@@ -444,7 +449,9 @@ Where requests meet
        uses the old or the new value for all of its beats.
    * - CLEAR written
      - A CLEAR applied before tile n opens is written by tile n's drain and is first seen as the background of
-       tile n+1. When the same set raises CTRL.ENABLE, the clear pass writes it and tile n already shows it.
+       tile n+1. When the same set raises CTRL.ENABLE, the clear pass writes it and tile n already shows it. A
+       changed set applied while CTRL.ENABLE stays 1 runs no clear pass, so its CLEAR first shows through the
+       next drain.
    * - CTRL.ENABLE written to 0
      - Applied after the open tile closes. No beat is accepted afterwards and no clear pass runs. Records are
        still accepted.
@@ -457,6 +464,9 @@ Where requests meet
      - Not accepted until the tile closes, so a drain never sees the next tile's writes.
    * - A register access during a gpu reset
      - Completes normally. A changed set is applied after the gpu domain leaves reset.
+   * - A register access held through a cfg reset
+     - The requester keeps reg_req high until it sees reg_ack, so the access completes after the reset ends
+       and takes effect then.
 
 Resets
 ------
@@ -491,9 +501,21 @@ or together, in any order.
 
 After gpu_rst_n alone, the register transfer applies the held set again within about 80 gpu_clk cycles. If
 ENABLE is 1 a clear pass of 128 cycles follows, and frag_ready rises when it has ended and record 0 has been
-loaded. PENDING does not report this re-application. After cfg_rst_n alone, the transfer carries the all-zero
-set, which the gpu domain applies once the open tile has closed, and the unit then accepts no beat until
-software enables it again. After both, the unit waits with ENABLE 0.
+loaded. PENDING does not report this re-application. It can read 0 before the set has been applied again,
+until a transfer loaded after the reset has been acknowledged. The applied ENABLE is 0 meanwhile, so no beat
+is accepted under a wrong set.
+
+The tile memory holds undefined data after a gpu reset until the clear pass. The applied ENABLE resets to 0, so
+every gpu reset is followed by a clear pass once a set with ENABLE = 1 arrives. If the gpu reset lands while a
+changed set is in flight, the set applied first after the reset is the one that the cfg side holds when the gpu
+domain takes its first transfer after the reset, and the clear pass writes that set's CLEAR. A changed set that
+follows with ENABLE still 1 is applied without a clear pass. The first tile after the reset therefore has the
+first set's CLEAR as its background, even when a later CLEAR is applied before that tile opens, and the later
+value is first seen in the background of the second tile.
+
+After cfg_rst_n alone, the transfer carries the all-zero set, which the gpu domain applies once the open tile
+has closed, and the unit then accepts no beat until software enables it again. A set written before the reset
+that still waits for the open tile to close is not applied. After both, the unit waits with ENABLE 0.
 
 No port accepts or offers a transfer while the logic behind it is in reset. frag_ready, rate_ready and
 store_valid are 0 from the fall of gpu_rst_n, and reg_ack and reg_rdata are 0 from the fall of cfg_rst_n, until
@@ -528,4 +550,5 @@ ahead and store_ready held high. The sign-off goals bound fill_cycles at 128 and
    * - latency_cycles
      - at most 12
      - Edge of the transfer of beat 0, less the edge A of the acceptance of the last beat that carries a quad.
-       The last beat has one piece and the store beat is accepted at A+1.
+       The last beat has one piece, the store beat is accepted at A+1, and the tile has had no bank conflict
+       since the pipeline was last empty.

@@ -106,6 +106,11 @@ the domain's synchronous reset is asserted, so a reset reaches a stalled stage. 
 on the handshake outside the stall gate, because the registered frag_ready can already be high in the cycle
 in which the stall is found, and a beat accepted at the next edge must be kept.
 
+An accepted beat goes straight into the C0 register when the skid is empty and C0 loads at that edge.
+Otherwise it is written to the tail of the skid. C0 loads from the skid head before it takes a beat from the
+port, so beats keep their order. frag_ready does not look at the skid fill level, because the stall, the hold
+of k-1 cycles and the store interlock below keep the skid from overflowing.
+
 Slot stream and split beats
 ---------------------------
 
@@ -166,10 +171,10 @@ difference, and SLOTS stays 32.
 The ten-cycle bound
 -------------------
 
-Without bank conflicts, every accepted beat must be written into tile memory within 10 cycles of its
-acceptance. Piece i of a beat accepted at edge A is loaded into C2 at A+2+i and reaches the memory write edge
-at A+7+i, provided C2 is free when the beat arrives. The largest beat has k = 4 (two 4x4 quads), so its last
-piece lands at A+10 and no stage can be added to the pipeline.
+In a stream that has had no bank conflict since the pipeline was last empty, every accepted beat must be written
+into tile memory within 10 cycles of its acceptance. Piece i of a beat accepted at edge A is loaded into C2 at
+A+2+i and reaches the memory write edge at A+7+i, provided C2 is free when the beat arrives. The largest beat
+has k = 4 (two 4x4 quads), so its last piece lands at A+10 and no stage can be added to the pipeline.
 
 C2 is kept free by the registered frag_ready. In the cycle that ends with the acceptance at A, the next value
 of frag_ready is computed from the beat on the port: each lane's draw rate, that lane's own image entry from the
@@ -177,7 +182,12 @@ current record (selected by its origin bits x[5:3] and y[5:3]), COMBINE, CTRL.RA
 reduction. These give the real piece count k. frag_ready is loaded with 0 at A when k > 1 and stays 0 in the
 cycles ending at A+1 to A+k-1. The next beat is accepted at A' >= A+k and needs C2 at A'+2 >= A+k+2, one edge
 after the last piece of the previous beat was loaded at A+k+1. No beat waits for C2, so the bound holds for
-every sequence of conflict-free beats.
+every stream that has had no conflict since the pipeline was last empty.
+
+After a conflict the bound holds again only once the pipeline has emptied. The hold of k-1 cycles counts every
+cycle, stalled ones included, so a beat accepted in a stall cycle waits in the skid, and a later beat can wait
+in C1 behind a beat of two or more pieces. Beats still keep their order and data. latency_cycles rests on the
+same condition.
 
 A ready that counted the beat only one cycle later would let a second beat in at A+1. With two 4x4 beats accepted
 at A and A+1, the second would reach C2 at A+6 and its last piece would land at A+14, 13 cycles after its
@@ -253,10 +263,12 @@ skipped count.
 Store interlock and drain
 -------------------------
 
-frag_store travels down the pipeline as a marker on the last piece of the store beat. The drain starts at the
-edge D at which the marker leaves C6, which is A+6+k for a store beat accepted at A with k pieces and no
-conflicts. Replays delay the marker with the writes ahead of it, so the drain always follows the tile's last
-write. frag_ready is low from the acceptance of the store beat until the drain has read and cleared every word.
+frag_store travels down the pipeline as a marker on the last piece of the store beat. The marker moves into C5
+with that piece's final winners, at the edge at which C4 holds the piece and does not stall, and then into C6.
+The drain starts at the edge D at which the marker leaves C6 (not C5), which is A+6+k for a store beat accepted
+at A with k pieces and no conflicts. Replays delay the marker with the writes ahead of it, so the drain always
+follows the tile's last write. frag_ready is low from the acceptance of the store beat until the drain has read
+and cleared every word.
 
 The drain reads beat b (row b >> 2, segment b & 3, eight words) from eight banks at once. Its read address
 registers are loaded at D, the memories read at D+1, the bank read registers load at D+2, the rotated beat
@@ -289,21 +301,37 @@ Register transfer
 cpr_regs holds CTRL, COMBINE and CLEAR on cfg_clk, and cpr_cfg_rx holds the applied copy on gpu_clk. A
 four-phase handshake carries the 37-bit register set, with req and ack each crossing through a two-flop
 synchronizer. The cfg side repeats the transfer without end, so the gpu side converges to the register values
-after a reset of either domain. The snapshot register holds still from before req rises until ack is seen,
-and its paths into the gpu domain are bounded by a maximum delay of one gpu_clk period, so the snapshot is
-stable before the synchronized req is seen.
+after a reset of either domain. In each transfer the cfg side waits for the synchronized ack to be 0, loads the
+snapshot register from CTRL, COMBINE and CLEAR and raises req at the same edge, waits for the synchronized ack
+to be 1 and drops req. A write to CTRL, COMBINE or CLEAR sets a dirty flag, loading the snapshot moves dirty
+into an in-flight flag, and the returning ack clears the in-flight flag. PENDING is dirty or in flight.
+
+The snapshot register has no reset and is written only at the edge at which a transfer loads it, so it holds
+still from before req rises until the next load. Its paths into the gpu domain are bounded by a maximum delay
+of one gpu_clk period, so the snapshot is stable before the synchronized req is seen. A cfg reset clears CTRL,
+COMBINE, CLEAR, req and the in-flight flag and sets dirty, so PENDING reads 1, and it leaves the snapshot as it
+is.
 
 A captured set that equals the applied set is acknowledged at once. A changed set is applied only at an idle
 point, with no tile open and no drain or clear pass running. When such a set waits and the unit is idle,
 frag_ready is held low, and the set is applied at the end of a cycle in which frag_ready was low and the unit
 was still idle. This avoids a beat that opens a tile under a set that changes in the same edge, which could
 disable the unit in mid-tile (the store beat would never be accepted) or give the beat a piece count from the
-old mode. Every tile is therefore resolved and drained under one applied set.
+old mode. The hold is computed from the state after the edge (no tile open and a changed set waiting), so
+frag_ready is already low in the first idle cycle after a drain ends. Every tile is therefore resolved and
+drained under one applied set, and the applied ENABLE is 1 whenever a tile is open.
 
-The gpu side acknowledges after applying, so STATUS.PENDING (dirty or in flight) reads 0 only when every
-written value is in force. Software writes its registers, waits for PENDING = 0 and then starts the tiles that
-must use them. A CLEAR applied before tile n opens is written by tile n's drain, so it is first seen as the
-background of tile n+1, or of tile n when the same set raised ENABLE and ran a clear pass.
+The synchronized req falls while a captured, changed set waits only when a cfg reset has dropped req. The gpu
+side then drops the captured set, raises no ack and waits for the next rising edge of req. The cfg side
+repeats the transfer after its reset with the values that its registers then hold, so nothing is lost.
+
+The gpu side acknowledges after applying, so STATUS.PENDING reads 0 only when every written value is in force. A
+gpu reset alone is the exception. The applied set returns to its reset values while the cfg side, which does not
+see that reset, can go on reading PENDING = 0 until a transfer loaded after the reset has been acknowledged. The
+applied ENABLE is 0 meanwhile, so no beat is accepted under a wrong set. Software writes its registers, waits
+for PENDING = 0 and then starts the tiles that must use them. A CLEAR applied before tile n opens is written by
+tile n's drain, so it is first seen as the background of tile n+1, or of tile n when the same set raised ENABLE
+and ran a clear pass.
 
 The time to PENDING = 0 follows from the crossing. A level crossing into cfg_clk is seen after 2 or 3 edges,
 and the gpu side answers a change of req within about 5 ns (synchronizer, capture, one cycle with frag_ready
@@ -335,9 +363,10 @@ the design), which give rst_async_n, asserted at once and released after two edg
 give rst_core_n, which is asserted and released synchronously. All synchronous resets and clock-gate overrides
 use rst_core_n. The handshake outputs (frag_ready, rate_ready, store_valid and reg_ack) are ANDed with
 rst_async_n and rst_core_n, so they fall at once on assertion and stay low until the core reset is released.
-Because the core reset is asserted through two flops, a reset that falls near the edge at which cfg_clk loads the
-snapshot cannot leave some bits loaded and others cleared. An asynchronous assertion into the D logic of
-synchronously reset flops would do that, and neither RTL simulation nor timing analysis would show it.
+Because the core reset is asserted through two flops, a reset that falls near a cfg_clk edge at which a register
+is written or the snapshot is loaded cannot leave some bits updated and others not. An asynchronous assertion
+into the D logic of synchronously reset flops would do that, and neither RTL simulation nor timing analysis
+would show it.
 
 .. list-table:: Reset timing, counted in edges of the domain's own clock
    :header-rows: 1
@@ -356,13 +385,14 @@ synchronously reset flops would do that, and neither RTL simulation nor timing a
      - Edge 4 or 5 after the pin rises
 
 A reset pin held low for L cycles therefore gives at least L+1 edges of synchronous reset with every clock gate
-open. Every flop of the domain has a synchronous reset, so one such edge clears them all, and the strict need
-is three edges after the fall of the pin. The minimum length is 8 cycles of the domain's own clock, with that
-clock running, which leaves a margin of five edges for the spread of the reset tree and at least 9 edges of
-reset. The handshake needs no help from the other domain. After release the gpu side waits for a rising edge of
-the synchronized req, and the cfg side waits for the synchronized ack to reach the level that its phase
-expects, so that either side can restart from any state of the other. The effect of each reset alone is
-listed in the interface specification.
+open. Every flop of the domain has a synchronous reset, so one such edge clears them all, and the strict need is
+three edges after the fall of the pin. The minimum length is 8 cycles of the domain's own clock, with that clock
+running, which leaves a margin of five edges for the spread of the reset tree and at least 9 edges of reset. The
+handshake needs no help from the other domain. The synchronizer flops have no reset and keep sampling while
+their domain is in reset. The gpu side's request edge detector resets to 0, so after release it takes a req that
+is already high as a new request and captures the snapshot, which has not changed since it was loaded. The cfg
+side waits for the synchronized ack to reach the level that its phase expects, so either side can restart from
+any state of the other. The effect of each reset alone is listed in the interface specification.
 
 With test_mode = 1, cpr_rst_sync passes the raw pin to both outputs, so scan controls the resets directly.
 
@@ -581,6 +611,32 @@ Decisions from the protocol models
 ----------------------------------
 
 The configuration handshake under independent resets and the pipeline from C0 to C7 with the registered
-frag_ready, the skid, split beats, the done mask, the stall and the store marker are model-checked. The rules
-they check are the ones stated above. The models, what they leave out and what they found are described in
-model/README.rst.
+frag_ready, the skid, split beats, the done mask, the stall and the store marker are model-checked. The models
+settled the following rules, which are stated above. Each is given with the case that fails without it.
+
+- The snapshot register has no reset and is written only when a transfer loads it. With a reset, a cfg reset
+  asserted one gpu_clk edge after a gpu reset ended with req high cleared the snapshot less than one gpu_clk
+  period before the gpu side captured it, and a torn set that no register had held was applied.
+- When the synchronized req falls while a changed set waits, the gpu side drops the set and raises no ack.
+  Applying it and raising ack let the cfg side take that ack as the answer to the request that it raised after
+  its reset, so PENDING read 0 with the pre-reset set applied.
+- The hold of frag_ready for a waiting set is computed from the next state. Computed from the current state it
+  leaves frag_ready high in the first idle cycle after a drain, and a backlogged fragment stream then opens a
+  tile at that edge every time, so the set can wait for ever.
+- The synchronizer flops have no reset, and the request edge detector resets to 0. A detector that took the
+  level of req at release would miss a request that was already high, and the cfg side would wait for its ack
+  for ever.
+- After a gpu reset alone PENDING can read 0 before the set is applied again. The cfg side does not see the
+  reset, and the case is harmless because the applied ENABLE is 0 until the set arrives.
+- An accepted beat enters the C0 register directly when the skid is empty and C0 loads. A beat that always
+  passed through the skid would take one more cycle, and a four-piece beat would miss the ten-cycle bound.
+- frag_ready does not look at the skid fill level. The stall, the hold of k-1 cycles and the store interlock
+  already keep the skid from overflowing, and the model asserts that it never does.
+- The store marker moves into C5 with the final winners of the last piece, and the drain starts as it leaves
+  C6. A drain started as the marker left C5 read the tile while its last writes were still in C6.
+- The ten-cycle bound and latency_cycles are stated for streams without a conflict since the pipeline was last
+  empty. After a conflict the hold of k-1 cycles has also counted stalled cycles, and a later beat waits in the
+  skid or C1.
+
+The document Protocol models, kept with the models in model/, describes what they cover, what they leave out and
+the mutants that each check was seen to reject.
