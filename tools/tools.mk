@@ -1,0 +1,64 @@
+# tools
+SYNTH = gatesyn
+PNR = laypnr -no_splash -threads $(THREADS)
+SIM = poppy sim
+SIM_OPTIONS = --timescale 1ns/1ps
+EQUIV = eqcheck
+
+# design
+TOP ?= idrija_cpr
+SLOTS ?= 32
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# slow corner libraries, in the order that synthesis reads them
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,RVT LVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
+
+# synthesis
+SYNTH_OPTIONS = out=build/synth platform=$(FLOW_HOME)/platforms/asap7 top=$(TOP) \
+	sdc=constraints/func.sdc slots=$(SLOTS) threads=4
+
+.PHONY: synth equiv
+
+synth: build/synth/$(TOP).v
+
+$(eval $(call stamp,synth_$(SLOTS),design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk))
+
+build/synth/$(TOP).v: $(BUILD)/stamps/synth_$(SLOTS).sha
+	mkdir -p build/synth
+	$(SYNTH) tools/synth.tcl $(SYNTH_OPTIONS) $(RTL_FILES) > build/synth/synth.log 2>&1 || { tail -n 20 build/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' build/synth/synth.log
+
+# equivalence
+# the checker refuses paths through links and inputs in its own folder, so it runs in the real
+# build/equiv with its inputs in build/equiv/in. scan outputs are taken off both sides, since the
+# chains exist only in the layout, and scan_en is held at 0.
+EQUIV_NETLIST ?= build/synth/$(TOP).v
+comma := ,
+EQUIV_LIB_LIST = $(subst ' ','$(comma) ',$(strip $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)')))
+
+equiv: $(EQUIV_NETLIST) build/synth/$(TOP).v tools/eqcheck.yaml
+	rm -rf build/equiv
+	mkdir -p build/equiv/in
+	$(SYNTH) ref --top $(TOP) -G SLOTS=$(SLOTS) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+		--remove-port scan_out --findings build/equiv/in/ref.findings -o build/equiv/in/ref.v \
+		$(RTL_FILES) > build/equiv/ref.log 2>&1 || { cat build/equiv/ref.log; exit 1; }
+	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
+		$(EQUIV_NETLIST) > build/equiv/in/net.v
+	cp -R build/synth/stages build/equiv/in/stages
+	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml > build/equiv/job.yaml
+	cd "$$(realpath build/equiv)" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|ERROR|error' run.log; exit $$status; }
+
+# four-state simulation of one scenario
+SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+T ?= workload
+
+.PHONY: sim
+sim:
+	mkdir -p build/sim
+	printf '%s\n' $(MACRO_MODELS) $(SIM_KIT_CELLS) $(RTL_FILES) $(BENCH) > build/sim/files.f
+	$(SIM) $(SIM_OPTIONS) -f build/sim/files.f --top cpr_tb +test=$(T) +period_ns=1 2>&1 | tee build/sim/$(T).log | tail -n 5
+	tail -n 1 build/sim/$(T).log | grep -qx 'BENCH PASS'
