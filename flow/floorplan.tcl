@@ -1,0 +1,211 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $results_dir $reports_dir
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_slow_libraries
+read_verilog $netlist
+link_design $design_top
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [format %.3f $value]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# outline from the scan netlist, so flops count at their scan twin's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {$core_width_step * round(sqrt($core_area / $core_aspect) / $core_width_step)}]
+set core_height [expr {$core_height_step * round($core_area / $core_width / $core_height_step)}]
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+set die_urx [expr {$core_urx + $core_margin}]
+set die_ury [expr {$core_ury + $core_margin}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [um $die_urx] [um $die_ury]] \
+  -core_area [list [um $core_llx] [um $core_lly] [um $core_urx] [um $core_ury]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# keep-out for the clock PLL in the north-east corner
+set keepout_llx [expr {$die_urx - $keepout_size}]
+set keepout_lly [expr {$die_ury - $keepout_size}]
+create_blockage -region [list [um $keepout_llx] [um $keepout_lly] [um $die_urx] [um $die_ury]]
+foreach layer $keepout_layers {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+    [dbu $keepout_llx] [dbu $keepout_lly] [dbu $die_urx] [dbu $die_ury]
+}
+
+# rows leave the keep-out, so taps and rails stay out of it too
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [dbu $keepout_lly] && [$box xMax] > [dbu $keepout_llx]} {
+    set site [$row getSite]
+    set sites [expr {([dbu $keepout_llx] - [$box xMin]) / [$site getWidth]}]
+    if {$sites > 0} {
+      odb::dbRow_create $block [$row getName] $site [$box xMin] [$box yMin] \
+        [$row getOrient] [$row getDirection] $sites [$row getSpacing]
+    }
+    odb::dbRow_destroy $row
+  }
+}
+
+# memories
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+
+proc snap_down {x origin step} {
+  return [expr {$origin + $step * floor(($x - $origin) / $step + 1e-6)}]
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+set banks [macros_of $bank_master]
+set rates [macros_of $rate_master]
+if {[llength $banks] != 16 || [llength $rates] != 2} {
+  error "expected 16 $bank_master and 2 $rate_master, found [llength $banks] and [llength $rates]"
+}
+set bank_width [expr {double([[$db findMaster $bank_master] getWidth]) / $dbu}]
+set bank_height [expr {double([[$db findMaster $bank_master] getHeight]) / $dbu}]
+set rate_width [expr {double([[$db findMaster $rate_master] getWidth]) / $dbu}]
+set rate_height [expr {double([[$db findMaster $rate_master] getHeight]) / $dbu}]
+
+# bank field columns, counted from the store strip westwards
+set column_x(3) [snap_down [expr {$core_urx - $store_strip - $bank_width}] $core_llx $site_width]
+set column_x(2) [snap_down [expr {$column_x(3) - $bank_channel - $bank_width}] $core_llx $site_width]
+set column_x(1) [snap_down [expr {$column_x(2) - $bank_back_gap - $bank_width}] $core_llx $site_width]
+set column_x(0) [snap_down [expr {$column_x(1) - $bank_channel - $bank_width}] $core_llx $site_width]
+set column_orient {0 MY 1 R0 2 MY 3 R0}
+
+set field_height [expr {3 * $bank_pitch + $bank_height}]
+set field_y [snap_down [expr {$keepout_lly - $field_keepout_gap - $field_height}] $core_lly $macro_step_y]
+set field_top [expr {$field_y + $field_height}]
+if {$field_y < $core_lly} {
+  error "the bank field ([um $field_height] um) does not fit below the keep-out"
+}
+
+# bank k: double column k/8, west or east column by bit 2, row by bits 1:0
+set index 0
+foreach bank $banks {
+  set column [expr {2 * ($index / 8) + ($index % 8) / 4}]
+  set row [expr {$index % 4}]
+  place_macro -macro_name $bank -exact -orientation [dict get $column_orient $column] \
+    -location [list [um $column_x($column)] [um [expr {$field_y + $row * $bank_pitch}]]]
+  incr index
+}
+
+# rate memories face each other across the rate logic, halfway between the west edge and the field
+set rate_centre [expr {($core_llx + $column_x(0)) / 2}]
+set rate_x(0) [snap_down [expr {$rate_centre - $rate_channel / 2 - $rate_width}] $core_llx $site_width]
+set rate_x(1) [snap_down [expr {$rate_centre + $rate_channel / 2}] $core_llx $site_width]
+set rate_y [expr {$core_lly + $rate_south_gap}]
+place_macro -macro_name [lindex $rates 0] -exact -orientation MY -location [list [um $rate_x(0)] [um $rate_y]]
+place_macro -macro_name [lindex $rates 1] -exact -orientation R0 -location [list [um $rate_x(1)] [um $rate_y]]
+set rate_top [expr {$rate_y + $rate_height}]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+set gaps [list \
+  west_rate [expr {$rate_x(0) - $core_llx}] \
+  rate_field [expr {$column_x(0) - $rate_x(1) - $rate_width}] \
+  store_strip [expr {$core_urx - $column_x(3) - $bank_width}]]
+foreach {name gap} $gaps {
+  if {$gap < $min_channel + $row_halo} {
+    error "channel $name is [um $gap] um, under [um [expr {$min_channel + $row_halo}]] um"
+  }
+}
+
+# narrow gaps in the field are closed: back to back columns and between stacked banks
+create_blockage -region [list [um [expr {$column_x(1) + $bank_width}]] [um $field_y] [um $column_x(2)] [um $field_top]]
+foreach column {0 1 2 3} {
+  for {set row 0} {$row < 3} {incr row} {
+    set gap_lly [expr {$field_y + $row * $bank_pitch + $bank_height}]
+    set gap_ury [expr {$field_y + ($row + 1) * $bank_pitch}]
+    create_blockage -region [list [um $column_x($column)] [um $gap_lly] \
+      [um [expr {$column_x($column) + $bank_width}]] [um $gap_ury]]
+  }
+}
+
+# crossbar and merge region keeps room for later hold and slew buffers
+set centre_llx [expr {$core_llx + 0.3 * ($column_x(0) - $core_llx)}]
+set centre_urx [expr {$column_x(0) - $row_halo}]
+set centre_lly [expr {$rate_top + $macro_step_y}]
+set centre_ury [expr {$core_ury - 0.1 * $core_height}]
+create_blockage -max_density $centre_density_cap \
+  -region [list [um $centre_llx] [um $centre_lly] [um $centre_urx] [um $centre_ury]]
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+# pins by edge, none in the keep-out
+proc port_names {args} {
+  set names {}
+  foreach pattern $args {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set north_end [expr {$keepout_llx - 2.0}]
+set_io_pin_constraint -pin_names [port_names frag_*] -region left:*
+set_io_pin_constraint -pin_names [port_names store_*] -region right:[um $core_lly]-[um [expr {$keepout_lly - 1.0}]]
+set_io_pin_constraint -pin_names [port_names rate_*] \
+  -region bottom:[um [expr {$rate_x(0) - 4.0}]]-[um [expr {$rate_x(1) + $rate_width + 4.0}]]
+set_io_pin_constraint -pin_names [port_names reg_* cfg_clk cfg_rst_n] \
+  -region bottom:[um $core_llx]-[um [expr {$rate_x(0) - 4.0}]]
+set_io_pin_constraint -pin_names [port_names gpu_clk] -region top:[um [expr {$north_end - 10.0}]]-[um $north_end]
+set_io_pin_constraint -pin_names [port_names gpu_rst_n scan_* test_mode] -region top:[um $core_llx]-[um $north_end]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude top:[um $keepout_llx]-[um $die_urx] -exclude right:[um $keepout_lly]-[um $die_ury]
+
+set report [open $reports_dir/floorplan.rpt w]
+puts $report "die [um $die_urx] x [um $die_ury] um, core [um $core_width] x [um $core_height] um"
+puts $report "cells [um $cell_area] um2 with scan twins, macros [um $macro_area] um2"
+puts $report "utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]] %"
+puts $report "bank field x [um $column_x(0)] to [um [expr {$column_x(3) + $bank_width}]], y [um $field_y] to [um $field_top]"
+puts $report "keep-out from x [um $keepout_llx] y [um $keepout_lly]"
+close $report
+puts [exec cat $reports_dir/floorplan.rpt]
+
+write_db $results_dir/1_floorplan.odb
+write_def $results_dir/1_floorplan.def

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set def_file [flow_setting PICTURE_DEF $results_dir/4_place.def]
+set image_file [flow_setting PICTURE_FILE [file rootname $def_file].png]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+
+# cells, macros, pins and blockages; the grid would hide the cells
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 900 {*}$options $image_file

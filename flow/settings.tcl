@@ -1,0 +1,106 @@
+set design_top idrija_cpr
+
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [flow_setting PLATFORM_DIR [file join [flow_setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set netlist [flow_setting NETLIST build/synth/$design_top.v]
+set sdc_file [flow_setting SDC_FILE constraints/func.sdc]
+set results_dir [flow_setting RESULTS_DIR build/pnr]
+set reports_dir [file join $results_dir reports]
+
+# at most 8 threads
+set thread_count [expr {min([flow_setting NUM_CORES 8], 8)}]
+
+# technology and cells
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set vt_flavours {R L SL}
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# memories
+set bank_master fakeregfile_128x64
+set rate_master fakeram7_256x32
+set macro_lefs [list $platform_dir/lef/$bank_master.lef $platform_dir/lef/$rate_master.lef]
+
+# slow corner, cells first since the first library sets the units
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend slow_libs $platform_dir/lib/NLDM/$bank_master.lib $platform_dir/lib/NLDM/$rate_master.lib
+
+# repairs use RVT and LVT only, which keeps the SLVT share where synthesis left it
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+proc read_slow_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  set_dont_use $::dont_use_cells
+}
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set supply_top_layer M9
+
+# floorplan
+set core_utilization 0.46
+set core_aspect 1.20
+set core_margin 2.16
+set core_width_step 0.216
+set core_height_step 0.27
+set keepout_size 30.0
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# macro rows step by 2.16 um, a multiple of both the row and the M4 track pitch
+set macro_step_y 2.16
+set bank_pitch 34.56
+set bank_channel 15.12
+set bank_back_gap 1.08
+set store_strip 15.12
+set field_keepout_gap 2.16
+set rate_channel 20.52
+set rate_south_gap 10.8
+set row_halo 0.54
+set min_channel 14.0
+set centre_density_cap 60
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_enable_port scan_en
+set scan_tie_cell TIELOx1_ASAP7_75t_R
+set scan_tie_pin L
+set scan_tie_fanout 48
+set scan_twins {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_async_flops {DFFASRHQNx1}
+
+proc scan_twin {master_name} {
+  if {[regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> base suffix]
+      && [dict exists $::scan_twins $base]} {
+    return "[dict get $::scan_twins $base]_$suffix"
+  }
+  return ""
+}
+
+# placement
+set place_density 0.62

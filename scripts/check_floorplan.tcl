@@ -1,0 +1,508 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set placed_def [flow_setting PLACED_DEF $results_dir/4_place.def]
+set scan_def [flow_setting SCAN_DEF $results_dir/2_scan.def]
+
+# targets of the specification
+set target_utilization 46.0
+set utilization_tolerance 0.5
+set aspect_range {1.15 1.25}
+set target_keepout 30.0
+set target_channel 14.0
+set target_signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set target_supply_top M9
+set target_macros {fakeregfile_128x64 16 fakeram7_256x32 2}
+set macro_orients {R0 MY}
+set async_flop_count 4
+set pin_edges {
+  frag_* west
+  store_* east
+  rate_* south
+  reg_* south
+  cfg_clk south
+  cfg_rst_n south
+  gpu_clk north
+  gpu_rst_n north
+  scan_* north
+  test_mode north
+}
+
+set failures 0
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+foreach file [list $placed_def $scan_def] {
+  if {![file readable $file]} {
+    puts "FAIL cannot read $file"
+    exit 1
+  }
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $placed_def
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [format %.2f [expr {double($value) / $::dbu}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc covers {box inner} {
+  lassign $box x0 y0 x1 y1
+  lassign $inner ix0 iy0 ix1 iy1
+  return [expr {$x0 <= $ix0 && $y0 <= $iy0 && $x1 >= $ix1 && $y1 >= $iy1}]
+}
+
+proc box_of {rect} {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+# whether the union of boxes covers a rectangle, cell by cell between their edges
+proc union_covers {boxes inner} {
+  lassign $inner x0 y0 x1 y1
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    foreach x [list $bx0 $bx1] {
+      if {$x > $x0 && $x < $x1} { lappend xs $x }
+    }
+    foreach y [list $by0 $by1] {
+      if {$y > $y0 && $y < $y1} { lappend ys $y }
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cell [list [lindex $xs $i] [lindex $ys $j] [lindex $xs [expr {$i + 1}]] [lindex $ys [expr {$j + 1}]]]
+      set hit 0
+      foreach box $boxes {
+        if {[covers $box $cell]} {
+          set hit 1
+          break
+        }
+      }
+      if {!$hit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# settings
+set before $failures
+if {$core_utilization != $target_utilization / 100} {
+  fail "settings: core utilization $core_utilization, target [expr {$target_utilization / 100}]"
+}
+if {$core_aspect < [lindex $aspect_range 0] || $core_aspect > [lindex $aspect_range 1]} {
+  fail "settings: aspect ratio $core_aspect outside $aspect_range"
+}
+if {$keepout_size != $target_keepout} {
+  fail "settings: keep-out $keepout_size um, target $target_keepout um"
+}
+foreach name {min_channel bank_channel store_strip} {
+  if {[set $name] < $target_channel} {
+    fail "settings: $name [set $name] um is under $target_channel um"
+  }
+}
+if {$keepout_layers ne $target_signal_layers} {
+  fail "settings: keep-out blocks $keepout_layers, not $target_signal_layers"
+}
+foreach {name range} [list signal $signal_layers clock $clock_layers] {
+  lassign [split $range -] low high
+  if {$low ni $target_signal_layers || $high ni $target_signal_layers} {
+    fail "settings: $name routing layers $range leave M1 to M7"
+  }
+}
+if {[lindex [split $signal_layers -] 1] ne "M7"} {
+  fail "settings: signal routing ends at [lindex [split $signal_layers -] 1], not M7"
+}
+if {$supply_top_layer ne $target_supply_top} {
+  fail "settings: supply top layer $supply_top_layer, not $target_supply_top"
+}
+if {$failures == $before} {
+  pass "settings: utilization, aspect ratio, keep-out, channels and layers"
+}
+
+# outline
+set die [box_of [$block getDieArea]]
+set core [box_of [$block getCoreArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+lassign $core core_x0 core_y0 core_x1 core_y1
+foreach {name box} [list die $die core $core] {
+  lassign $box x0 y0 x1 y1
+  set aspect [expr {double($y1 - $y0) / ($x1 - $x0)}]
+  if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+    fail "outline: $name height/width [format %.3f $aspect] outside $aspect_range"
+  } else {
+    pass "outline: $name [um [expr {$x1 - $x0}]] x [um [expr {$y1 - $y0}]] um, height/width [format %.3f $aspect]"
+  }
+}
+
+# utilization of the scan netlist before placement, taps left out
+set before $failures
+set area 0.0
+set counted 0
+set scan_die {}
+set section ""
+set channel [open $scan_def]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+    set scan_die [list $x0 $y0 $x1 $y1]
+  } elseif {[regexp {^COMPONENTS } $line]} {
+    set section components
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$section eq "components" && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      fail "utilization: $master_name of $scan_def is in no LEF"
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      incr counted
+    }
+  }
+}
+close $channel
+if {$scan_die ne $die} {
+  fail "utilization: $scan_def has another outline than $placed_def"
+}
+set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100 * $area / $core_area}]
+if {$counted == 0 || abs($utilization - $target_utilization) > $utilization_tolerance} {
+  fail "utilization: [format %.2f $utilization] % of the core before placement, target $target_utilization +- $utilization_tolerance"
+} elseif {$failures == $before} {
+  pass "utilization: [format %.2f $utilization] % of the core before placement ($counted cells and macros)"
+}
+
+# keep-out: hard placement blockage, routing blockage on M1 to M7, no cells and no pins
+set before $failures
+set keepout_dbu [expr {round($target_keepout * $dbu)}]
+set keepout [list [expr {$die_x1 - $keepout_dbu}] [expr {$die_y1 - $keepout_dbu}] $die_x1 $die_y1]
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lappend hard [box_of [$blockage getBBox]]
+  }
+}
+if {![union_covers $hard $keepout]} {
+  fail "keep-out: no hard placement blockage covers it"
+}
+foreach layer $target_signal_layers {
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer} {
+      lappend boxes [box_of [$obstruction getBBox]]
+    }
+  }
+  if {![union_covers $boxes $keepout]} {
+    fail "keep-out: no routing blockage on $layer covers it"
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps [box_of [$inst getBBox]] $keepout]} {
+    lappend intruders [$inst getName]
+  }
+}
+if {[llength $intruders] > 0} {
+  fail "keep-out: [llength $intruders] cells in it, such as [lindex $intruders 0]"
+}
+set pin_intruders {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps [box_of $box] $keepout]} {
+        lappend pin_intruders [$bterm getName]
+      }
+    }
+  }
+}
+if {[llength $pin_intruders] > 0} {
+  fail "keep-out: pins in it: [lsort -unique $pin_intruders]"
+}
+if {$failures == $before} {
+  pass "keep-out: blocked from [um [lindex $keepout 0]] [um [lindex $keepout 1]] to the corner, no cells or pins"
+}
+
+# pins by edge and on signal layers
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $target_supply_top} {
+          lappend misplaced "$name on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  set edge ""
+  foreach {pattern side} $pin_edges {
+    if {[string match $pattern $name]} {
+      set edge $side
+      break
+    }
+  }
+  if {$edge eq ""} {
+    lappend misplaced "$name has no edge in the specification"
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    lappend misplaced "$name is not placed"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      lassign [box_of $box] x0 y0 x1 y1
+      set layer [[$box getTechLayer] getName]
+      set found [expr {$x0 <= $die_x0 ? "west" : $x1 >= $die_x1 ? "east" : $y0 <= $die_y0 ? "south" : $y1 >= $die_y1 ? "north" : "inside"}]
+      if {$found ne $edge} {
+        lappend misplaced "$name on the $found edge, not $edge"
+      }
+      if {$layer ni $target_signal_layers} {
+        lappend misplaced "$name on $layer"
+      }
+    }
+  }
+}
+if {[llength $misplaced] > 0} {
+  fail "pins: [llength $misplaced] misplaced, such as [lrange $misplaced 0 4]"
+} else {
+  pass "pins: [llength [$block getBTerms]] ports on the edges of the specification, signals on M1 to M7"
+}
+
+# macros: count, orientation, placement grid, inside the core, no overlap
+set before $failures
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set macros {}
+set found_macros [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [box_of [$inst getBBox]]
+  lassign $box x0 y0 x1 y1
+  lappend macros [list $name $box]
+  dict incr found_macros [[$inst getMaster] getName]
+  if {[$inst getOrient] ni $macro_orients} {
+    fail "macros: $name is [$inst getOrient], not R0 or MY"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macros: $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {($x0 - $core_x0) % $site_width != 0 || ($y0 - $core_y0) % $row_height != 0} {
+    fail "macros: $name at [um $x0] [um $y0] is off the placement grid"
+  }
+  if {![covers $core $box]} {
+    fail "macros: $name leaves the core"
+  }
+  if {[overlaps $box $keepout]} {
+    fail "macros: $name reaches into the keep-out"
+  }
+}
+foreach {master count} $target_macros {
+  if {![dict exists $found_macros $master] || [dict get $found_macros $master] != $count} {
+    fail "macros: expected $count $master"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    if {[overlaps [lindex $macros $i 1] [lindex $macros $j 1]]} {
+      fail "macros: [lindex $macros $i 0] overlaps [lindex $macros $j 0]"
+    }
+  }
+}
+if {$failures == $before} {
+  pass "macros: [llength $macros] in R0 or MY, fixed on the placement grid, apart"
+}
+
+# channels between macros, and between macros and the core's west and east edges,
+# are at least 14 um wide or closed by hard placement blockages
+set limit [expr {round($target_channel * $dbu)}]
+set channels {}
+foreach a $macros {
+  lassign [lindex $a 1] ax0 ay0 ax1 ay1
+  lappend channels [list "[lindex $a 0] and the west edge" x [list $core_x0 $ay0 $ax0 $ay1]]
+  lappend channels [list "[lindex $a 0] and the east edge" x [list $ax1 $ay0 $core_x1 $ay1]]
+  foreach b $macros {
+    lassign [lindex $b 1] bx0 by0 bx1 by1
+    if {$bx0 >= $ax1 && $by0 < $ay1 && $ay0 < $by1} {
+      lappend channels [list "[lindex $a 0] and [lindex $b 0]" x [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]]
+    }
+    if {$by0 >= $ay1 && $bx0 < $ax1 && $ax0 < $bx1} {
+      lappend channels [list "[lindex $a 0] and [lindex $b 0]" y [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]]
+    }
+  }
+}
+set narrow 0
+foreach channel $channels {
+  lassign $channel name direction gap
+  lassign $gap x0 y0 x1 y1
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    continue
+  }
+  set between 0
+  foreach other $macros {
+    if {[overlaps [lindex $other 1] $gap]} {
+      set between 1
+      break
+    }
+  }
+  set width [expr {$direction eq "x" ? $x1 - $x0 : $y1 - $y0}]
+  if {$between || $width >= $limit} {
+    continue
+  }
+  if {![union_covers $hard $gap]} {
+    fail "channels: [um $width] um between $name, neither 14 um nor closed"
+    incr narrow
+  }
+}
+if {$narrow == 0} {
+  pass "channels: every gap next to a macro is 14 um or more, or closed"
+}
+
+# supply wiring stays at or below M9
+set high {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > [[$tech findLayer $target_supply_top] getRoutingLevel]} {
+        lappend high "[$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
+if {[llength $high] > 0} {
+  fail "supply: wiring above $target_supply_top: [lsort -unique $high]"
+} else {
+  pass "supply: grid up to $target_supply_top, pins on $target_supply_top"
+}
+
+# scan: every flop a scan flop but the reset synchronizers' asynchronous ones,
+# scan enable and clock gate test enables on scan_en, SI connected
+# follows buffers and inverters back to the port; the path must not invert
+proc driven_by_port {net port} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master_name]} {
+      incr inversions
+    } elseif {![string match BUF* $master_name]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set before $failures
+set scan_flops 0
+set async_flops {}
+set plain_flops {}
+set unwired {}
+set tied_low 0
+set enable_ok [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name]} {
+    incr scan_flops
+    set se [[$inst findITerm SE] getNet]
+    if {$se eq "NULL"} {
+      lappend unwired "[$inst getName]/SE"
+    } else {
+      if {![dict exists $enable_ok $se]} {
+        dict set enable_ok $se [driven_by_port $se scan_en]
+      }
+      if {![dict get $enable_ok $se]} {
+        lappend unwired "[$inst getName]/SE"
+      }
+    }
+    set si [[$inst findITerm SI] getNet]
+    if {$si eq "NULL"} {
+      lappend unwired "[$inst getName]/SI"
+    } else {
+      foreach iterm [$si getITerms] {
+        if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+          incr tied_low
+        }
+      }
+    }
+  } elseif {[string match ICG* $master_name]} {
+    set se [[$inst findITerm SE] getNet]
+    if {$se eq "NULL" || ![driven_by_port $se scan_en]} {
+      lappend unwired "[$inst getName]/SE"
+    }
+  } elseif {[string match DFFASRHQN* $master_name]} {
+    lappend async_flops [$inst getName]
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+if {[llength $plain_flops] > 0} {
+  fail "scan: [llength $plain_flops] flops are not scan flops, such as [lindex $plain_flops 0]"
+}
+if {[llength $async_flops] != $async_flop_count} {
+  fail "scan: [llength $async_flops] asynchronous flops, the reset synchronizers have $async_flop_count"
+}
+if {[llength $unwired] > 0} {
+  fail "scan: [llength $unwired] scan or test enables off scan_en or SI open, such as [lrange $unwired 0 4]"
+}
+if {$scan_flops == 0} {
+  fail "scan: no scan flops"
+}
+if {$failures == $before} {
+  pass "scan: $scan_flops scan flops, [llength $async_flops] asynchronous reset synchronizer flops"
+}
+puts "note chains are not stitched yet: SI of $tied_low scan flops is tied low"
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: passed"
