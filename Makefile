@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+TOP := idrija_cpr
+BUILD := build
+THREADS ?= 8
+PYTHON ?= python3
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_256x32.sv
+BENCH := tb/cpr_tb.sv
+CASES := $(wildcard tests/cases/*.scn)
+
+# content stamps
+# A stage depends on the stamp of its inputs, and the stamp is rewritten only when the
+# inputs' content changes, so a fresh checkout or a touched file does not redo a stage.
+define stamp
+$(BUILD)/stamps/$(1).sha: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@cat $(2) $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include flow/stages.mk
+
+.PHONY: help
+help:
+	@echo "make ci          what CI runs: model self-test, bench, flow to global placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench       sign-off checks lock, design and bench (Verilator)"
+	@echo "make sim T=NAME  one scenario in the four-state simulator"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make synth | floorplan | place | equiv | early | check-floorplan"
+	@echo "make picture     layout picture of the placed design"
+
+# reference model and scenarios
+.PHONY: cases model-test
+cases:
+	$(PYTHON) tests/gen/gen_cases.py --out tests/cases
+
+model-test:
+	$(PYTHON) tests/gen/test_ref.py
+
+.PHONY: model
+model:
+	bash model/run_models.sh $(BUILD)/model
+
+# bench in the sign-off command
+.PHONY: bench
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+.PHONY: ci
+ci:
+	@bash scripts/ci_steps.sh

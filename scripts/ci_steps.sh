@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# steps of the landing check, each one counted; a step that cannot run fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+cases_current() {
+  local scratch
+  scratch=$(mktemp -d)
+  python3 tests/gen/gen_cases.py --out "$scratch" > /dev/null && diff -rq "$scratch" tests/cases
+}
+
+signoff_verdict() {
+  local log=$1
+  shift
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+mkdir -p build/ci
+
+step "reference model self-test" python3 tests/gen/test_ref.py
+step "scenarios match their generator" cases_current
+step "sign-off lock, design, bench" signoff_verdict build/ci/bench.log signoff/idrija_cpr.toml --only lock,design,bench --out build/signoff/ci_bench -j "$threads"
+step "flow to global placement" make place THREADS="$threads"
+step "floorplan and scan check" make check-floorplan
+step "equivalence of the placed netlist" make equiv EQUIV_NETLIST=build/pnr/4_place.v
+step "early sign-off on the placed design" signoff_verdict build/ci/early.log signoff/idrija_cpr.toml --early build/pnr/4_place.def -j "$threads"
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
