@@ -31,9 +31,9 @@ same way.
        eight crossbar colors, 25 to 31 slots are no faster, and a lone 4x4 beat lands 12 cycles after
        acceptance.
      - serious
-     - SLOTS stays 32, where the tile fills in 128 cycles. The planned size is corrected instead, and both
-       values are synthesized once to record the difference.
-     - workload (fill_cycles), synthesis at 32 and 24 slots (runs/)
+     - SLOTS stays 32, where the tile fills in 128 cycles. The planned size is corrected to about 73,500
+       cells instead, and both values are synthesized once to record the difference.
+     - workload (fill_cycles), run S1 (synthesis at 32 and 24 slots)
    * - 3
      - Slots 0 and 9 request different words of bank 5. Slot 0 wins, but the stalled C4 keeps its state, so
        slot 0 wins again in every later cycle and slot 9 is never written.
@@ -66,8 +66,8 @@ same way.
        output buffer is full, so it is lost. Stopping on a registered full flag instead slows the drain to 341
        to 510 cycles.
      - serious
-     - Reads are issued against free output buffer entries, counting reads in flight, and the buffer is as deep
-       as that loop (three beats).
+     - Reads are issued against four read credits, counting reads in flight, and the output buffer is as deep
+       as that four-cycle loop (four beats).
      - backpressure, workload (drain_cycles)
    * - 8
      - A bank register's clock-to-output at FF is about 52 ps. With the memory clocks 30 ps early at SS (about
@@ -76,28 +76,28 @@ same way.
      - serious
      - The early arrival of the memory clocks is sized for at least 10 ps of hold slack at FF in revision A
        (about 43 ps at SS) and checked in revision A's runs.
-     - clock tree run, hold at the memory inputs at FF (runs/)
+     - clock tree run, hold at the memory inputs at FF (not yet run)
    * - 9
      - Each of the 1,024 slot color bits drives 32 bank lanes (25 to 40 fF), which one RVT BUFx4 does in 91 to
        112 ps at SS. That passes 150 ps and fails 100 ps, so revision B would need about 1,280 slew fixes
        before any hold fix.
      - serious
-     - The RTL bounds these fanouts (the C5 selection is organized by bank group). Revision A keeps ordinary
-       repair margins, and each of its runs counts the nets over 100 ps and the hold endpoints under 10 ps at
-       FF.
-     - placement run and ECO estimate (runs/)
+     - C5 selects by bank group of four banks, so each slot color bit drives about four loads, and the banks
+       of a group stand in one column. Revision A keeps ordinary repair margins, and each of its runs counts
+       the nets over 100 ps and the hold endpoints under 10 ps at FF.
+     - run P1, and the counts from the clock tree run on (not yet run)
    * - 10
      - A 10 um store strip beside the bank field gets no tap cells, so every cell in it breaks the tap rule.
      - serious
      - The strip is at least 14 um wide, and every channel beside a macro is at least 14 um or fully blocked.
-       The field and strip take about 75 um of the width.
-     - placement run and floorplan check (runs/)
+       The field and strip take about 80 um of the width.
+     - run P1 and its floorplan check
    * - 11
      - fakeregfile_128x64 has separate rclk and wclk pins, so the tree drives 34 memory clock pins (about
        850 fF), not 18.
      - minor
      - The clock plan counts 34 pins and gives both pins of a bank the same early arrival.
-     - clock tree run (runs/)
+     - clock tree run (not yet run)
    * - 12
      - (xw 2, y 1) and (xw 4, y 4) share bank 6, so a 4-word x 4-row block that starts on row 1 conflicts.
      - minor
@@ -128,7 +128,7 @@ same way.
        COMBINE change at that edge would also give the beat a piece count from the old mode.
      - serious
      - A changed set that waits while the unit is idle holds frag_ready low. It is applied after a whole cycle
-       with frag_ready low and the unit still idle, and frag_ready may rise in the next cycle.
+       with frag_ready low and the unit still idle, and frag_ready stays low for one more cycle.
      - config
    * - 15
      - cfg_rst_n is asserted alone near the cfg_clk edge that loads the held set and raises the request. An
@@ -139,7 +139,7 @@ same way.
      - Two plain flops follow each reset synchronizer, and all synchronous resets, clock-gate overrides and
        output masks come from the second, so the assertion is synchronous and timed. The 8-cycle minimum
        length covers the two extra edges.
-     - reset_cfg, reset_transfer, reset_both, reset paths in sign-off timing
+     - reset_cfg, reset_transfer, reset_both, reset paths in sign-off timing (not yet run)
    * - 16
      - Under COMBINE = sum, one half of a tile has 2x2 entries drawn at 1x1 and the other half 1x1 entries
        drawn at 2x2. Every quad resolves to 2x2, but a bound from the record's largest entry charges the
@@ -176,10 +176,11 @@ same way.
      - Fix
      - Covered by
    * - 19
-     - A transfer runs with req high. gpu_rst_n is pulsed and released while req is still high, so the gpu
-       side sees a new rising edge of the synchronized req one edge after its release. In that gpu_clk period
-       cfg_rst_n is asserted, and because it also resets the snapshot register, the snapshot changes less than
-       one gpu_clk period before it is captured. The gpu side applies a torn set that mixes bits of CLEAR and COMBINE and that no register held.
+     - A transfer runs with req high. gpu_rst_n is pulsed and released while req is still high, so the gpu side
+       sees a new rising edge of the synchronized req one edge after its release. In that gpu_clk period cfg_rst_n
+       is asserted, and because it also resets the snapshot register, the snapshot changes less than one gpu_clk
+       period before it is captured. The gpu side applies a torn set that mixes bits of CLEAR and COMBINE and that
+       no register held.
      - serious
      - The snapshot register has no reset and is written only when a transfer loads it. A cfg reset clears
        CTRL, COMBINE, CLEAR, req and the in-flight flag and sets dirty, so PENDING reads 1.

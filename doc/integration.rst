@@ -2,7 +2,7 @@ Idrija-CPR integration notes
 ============================
 
 Idrija-CPR is delivered as a flat hard block, idrija_cpr, placed once per shader core (eight times in the GPU).
-Its core outline is about 150 x 180 um, taller than wide, and is fixed at RTL freeze. The fragment link enters
+Its die is 177.98 x 212.49 um (core 173.66 x 208.17 um), taller than wide. The fragment link enters
 on the west edge, the store link leaves on the east edge, the rate link and register port are on the south
 edge, and clock, reset and scan pins are on the north edge. The 30 x 30 um north-east corner is left free for
 the GPU's clock PLL. Ports, registers and their behaviour are specified in the Idrija-CPR interface
@@ -151,16 +151,17 @@ Scan and modes
      - 1
      - Scan shift at 100 MHz on both clocks. All clock gates are open and the resets come straight from the pins.
 
-There are 17 chains of at most about 700 flops. scan_in[15:0] and scan_out[15:0] are gpu_clk chains, and
-scan_in[16] and scan_out[16] the cfg_clk chain. Each chain holds flops of one clock only, so the two clocks need
-no phase relation during shift. The chain order is fixed by the layout and delivered with the netlist.
+There are 17 chains. scan_in[15:0] and scan_out[15:0] are 16 gpu_clk chains of about 800 flops each, and
+scan_in[16] and scan_out[16] the cfg_clk chain of about 110. Each chain holds flops of one clock only, so the two
+clocks need no phase relation during shift. The chain order is fixed by the layout and delivered with the netlist.
 
 Hand-off views
 --------------
 
-Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B
-is an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
-equivalent to revision A. The number of instances that the ECO touched (at most 3%) comes with it.
+Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
+an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
+equivalent to revision A. The number of instances that the ECO touched (at most 3% of the instances, about 2,200)
+comes with it.
 
 .. list-table::
    :header-rows: 1

@@ -299,10 +299,12 @@ outside the W x H footprint are ignored. Every enabled fine pixel is written wit
 Program order is beat order, and lane 0 before lane 1 within a beat. On one pixel the last write in program
 order wins. A beat with lane_valid 00 is legal and writes nothing.
 
-A tile opens when its first beat is accepted (any beat, including an empty beat or a store beat) and closes when
-its drain has read and cleared every word. The drained image is the tile's background with the tile's writes on
-top. The background is the CLEAR that was applied while the previous tile was drained, or, for the first tile
-after the applied CTRL.ENABLE rises, the CLEAR applied with that rise.
+A tile opens when its first beat is accepted (any beat, including an empty beat or a store beat) and closes at the
+edge at which its drain reads its last words. The clear write of those words, with the CLEAR already taken,
+reaches the memory at the next edge. A tile closes at least three edges before beat 255 of its drain is
+transferred, and exactly three with store_ready high. The drained image is the tile's background with the tile's
+writes on top. The background is the CLEAR that was applied while the previous tile was drained, or, for the first
+tile after the applied CTRL.ENABLE rises, the CLEAR applied with that rise.
 
 Fragment link
 -------------
@@ -311,20 +313,27 @@ A beat is accepted at an edge with frag_valid and frag_ready both 1. A beat with
 and the next accepted beat opens the next tile. The number of pieces of a beat is k = max(1, ceil(S/32)), with
 S = 4*A0 + 4*A1 over its valid lanes and A = W*H of each lane's footprint, so k is 1 to 4.
 
-frag_ready is a register. At the edge that accepts a beat with k pieces it is loaded with 0 when k > 1 and
-stays 0 for k-1 cycles, so the next beat is accepted k edges later at the earliest. At the edge that accepts a
-store beat it is loaded with 0 and stays 0 until the tile has closed. Apart from these, frag_ready is 0 while
-any of the following holds, and 1 otherwise. Because it is registered, it follows each condition by at most one
-cycle.
+frag_ready is a register that is loaded at every edge, and it is 0 while the gpu domain is in reset (the output
+is masked, see Resets). Otherwise it is 1 in the cycle after edge t exactly when every condition below holds in
+the cycle that ends at t.
 
-- The gpu domain is in reset (the output is masked, see Resets) or the applied CTRL.ENABLE is 0.
-- A clear pass runs.
-- The record of the open tile, or of the tile that the next beat would open, has not been loaded.
-- A changed register set waits while the unit is idle, with no tile open and no drain or clear pass running.
-  This condition is taken from the state after the edge, so frag_ready is already 0 in the first such cycle
-  after a drain ends. The set is applied at the end of a cycle with frag_ready 0, so the applied CTRL.ENABLE
-  is 1 whenever a tile is open.
-- A bank conflict holds the pipeline.
+- The applied CTRL.ENABLE is 1, and no clear pass runs. A clear pass runs for 128 cycles from the edge that
+  applies a set in which CTRL.ENABLE rises.
+- The record of the open tile, or with no tile open the record of the tile that the next beat would open, has
+  been loaded.
+- No changed register set waits while the unit is idle (no tile open and no clear pass), neither before t nor
+  after it. frag_ready is therefore 0 from the first idle cycle in which a changed set waits. The set is applied
+  at the end of a cycle with frag_ready 0 in which the unit is still idle, and frag_ready is also 0 in the cycle
+  after that edge. The applied CTRL.ENABLE is thus 1 whenever a tile is open.
+- No store beat accepted at t or before belongs to a tile that closes at t or later. frag_ready is therefore 0
+  from the acceptance of a store beat through the cycle after the edge at which its tile closes, and the next
+  tile's first beat is accepted two edges after that close at the earliest.
+- No beat of k pieces was accepted at an edge A with A <= t <= A+k-2. After such a beat frag_ready is 0 in
+  the cycles after A to A+k-2, so the next beat is accepted at A+k at the earliest. These cycles count whether
+  or not the pipeline stalls. k is computed from each lane's own combined rate in the cycle of acceptance.
+- No bank conflict holds the pipeline.
+- The input buffer (two skid entries and the input register) holds at most two beats after t. This condition is
+  a guard. The protocol model of the pipeline, which leaves it out, shows that the buffer never overflows.
 
 No accepted beat is lost or reordered.
 
@@ -461,7 +470,7 @@ Where requests meet
      - The drain pauses. No beat is lost or repeated, and the beats leave in order with the same data. With
        store_ready high the 256 beats leave on 256 consecutive edges.
    * - The next tile's beats during a drain
-     - Not accepted until the tile closes, so a drain never sees the next tile's writes.
+     - Not accepted before the second edge after the tile closes, so a drain never sees the next tile's writes.
    * - A register access during a gpu reset
      - Completes normally. A changed set is applied after the gpu domain leaves reset.
    * - A register access held through a cfg reset

@@ -8,7 +8,7 @@ RGBA8 pixels held in 16 banks of tile memory. When the export ends the tile, the
 beats of 16 pixels and leaves every word of the tile memory at the clear color for the next tile.
 
 The datapath runs on gpu_clk at 1.0 GHz and a small register file runs on cfg_clk at 100 MHz. The block is
-implemented flat in ASAP7 as one level, idrija_cpr, with about 50,000 standard cells and 18 SRAM macros. The
+implemented flat in ASAP7 as one level, idrija_cpr, with about 73,500 standard cells and 18 SRAM macros. The
 ports, registers and the exact resolution rules are given in the Idrija-CPR interface specification, and the
 notes for the GPU top level in the Idrija-CPR integration notes.
 
@@ -16,9 +16,10 @@ Function
 --------
 
 A fragment beat carries one quad in each valid lane. A quad has an origin in fine pixels, a draw rate, four
-colors and 16 coverage bits for each of its four coarse pixels. The rate unit looks up the rate image entry
-that covers the quad's 8x8 pixel region in the current tile record, combines it with the draw rate by the
-mode in COMBINE, and reduces an aspect ratio of 4 to 2. The combined rate gives a footprint of W x H fine
+colors and 16 coverage bits for each of its four coarse pixels. In the cycle that accepts the beat, the
+fragment input looks up the rate image entry that covers each quad's 8x8 pixel region in the current tile
+record, combines it with the draw rate by the mode in COMBINE, and reduces an aspect ratio of 4 to 2. The
+combined rate gives a footprint of W x H fine
 pixels per coarse pixel, and the quad covers 2W x 2H fine pixels aligned down to that size.
 
 .. list-table:: Footprints after aspect reduction
@@ -69,10 +70,12 @@ piece is in C2 after A+2.
      - Work
    * - C0
      - cpr_frag_in
-     - Two-entry skid buffer written on the handshake, then the input register. frag_ready is a register here.
+     - Image entry of each lane from the current tile record, combiner and aspect reduction at the port, in
+       the acceptance cycle. Two-entry skid buffer written on the handshake, then the input register, both
+       holding the combined rate. frag_ready is a register here.
    * - C1
      - cpr_rate
-     - Image entry of each lane from the current tile record, combiner, aspect reduction.
+     - Plain register stage that keeps the stage count.
    * - C2
      - cpr_expand
      - Footprint, origin alignment, coverage masking, slot allocation by prefix count. A beat of more than
@@ -82,34 +85,55 @@ piece is in C2 after A+2.
      - Broadcast crossbar. Each of the 32 fine-pixel slots takes one of the beat's 8 coarse colors.
    * - C4
      - cpr_merge
-     - Bank decode, conflict check, winner per bank, word join, per-slot done mask.
+     - Bank, address, pixel parity and youngest-of-pixel flag per slot, same-bank and other-word bits per
+       slot pair, all decoded from C3 and registered. Conflict check, winner per bank, word join, pending
+       mask.
    * - C5
      - cpr_merge
-     - Per bank, two 32-bit pixel lanes, two pixel enables and a 7-bit word address, registered near the
-       merge.
+     - Per bank, two 32-bit pixel lanes selected by bank group, two pixel enables and a 7-bit word address,
+       registered near the merge.
    * - C6
      - cpr_bank (x16)
-     - Write register beside each memory, mask expansion from 2 pixel enables to 64 mask bits. C5 to C6 is
-       the single transport cycle to the farthest bank, about 125 um.
+     - Write register beside each memory, which also takes the drain's clear writes, and mask expansion from
+       2 pixel enables to 64 mask bits. C5 to C6 is the single transport cycle to the farthest bank, about
+       125 um.
    * - C7
      - cpr_sram_tile
      - Memory write edge.
 
 C4 finds, for each bank, the oldest pending slot's word. All pending slots on that bank and word join it and
-win, and within the joined word the youngest slot wins on a shared pixel. Winners are marked in a per-slot done
-mask, which is written every cycle on its own enable. While any slot is still pending, C0 to C4 hold and the
-pending slots compete again in the next cycle. C5 and later stages never stall. The stall is computed in C4 in
-one cycle and sets the next value of frag_ready to 0.
+win, and within the joined word the youngest slot wins on a shared pixel. While two pending slots on one bank
+want different words, C0 to C4 hold and the slots that lost compete again in the next cycle. C5 and later
+stages never stall. The stall sets the next value of frag_ready to 0.
+
+The decoding is done in the C3 to C4 cycle, so that the conflict check and the stall settle within the C4
+cycle. C4 registers, for each slot, its bank, word address and pixel parity (x[0]) and a flag that marks the
+youngest valid slot of its pixel, and, for each pair of slots, a same-bank bit and a same-bank-other-word bit.
+The stall is then the OR over all pairs of the other-word bit with both slots pending, and does not wait for
+the winners. The flag can be found before arbitration because the slots of one word always win together. C4
+keeps the done mask as its complement, the pending mask, which is written at every edge outside the stall gate.
+It is loaded from the C3 slot valids when C4 loads and loses the winners at every stalled edge.
+
+C5 selects the two pixel lanes of each bank in two steps. The color of each winning slot that is the youngest of
+its pixel is first gated into its bank group (banks 4g to 4g+3) by bank bits [3:2], and each group's eight lanes
+are then picked by bank bits [1:0] and the pixel parity. Each slot color bit therefore drives about four loads
+rather than 32 bank lanes, and the floorplan keeps the four banks of a group in one column.
 
 Stages C0 to C4 are clocked through cpr_icg clock gates. Each gate is enabled when its stage advances or when
 the domain's synchronous reset is asserted, so a reset reaches a stalled stage. The skid entries are written
 on the handshake outside the stall gate, because the registered frag_ready can already be high in the cycle
-in which the stall is found, and a beat accepted at the next edge must be kept.
+in which the stall is found, and a beat accepted at the next edge must be kept. Registers that load only on an
+event have gates of their own, also enabled in reset: each skid entry on its write, the data, address and
+pixel enables of C5 while C4 is valid, the write register of each bank on a pipeline or clear write, the read
+register of each bank in the cycle after a read, and each entry of the store output buffer. Every gate takes
+scan_en as its test enable. The pending mask, the C5 write enables and the store marker are written at every
+edge.
 
 An accepted beat goes straight into the C0 register when the skid is empty and C0 loads at that edge.
 Otherwise it is written to the tail of the skid. C0 loads from the skid head before it takes a beat from the
-port, so beats keep their order. frag_ready does not look at the skid fill level, because the stall, the hold
-of k-1 cycles and the store interlock below keep the skid from overflowing.
+port, so beats keep their order. The stall, the hold of k-1 cycles and the store interlock below keep the
+skid from overflowing. frag_ready also falls when C0 and the skid would hold more than two beats after the
+edge. This term is a guard, and the pipeline model, which leaves it out, shows that the skid never overflows.
 
 Slot stream and split beats
 ---------------------------
@@ -160,13 +184,13 @@ A slot cycle therefore holds pieces of at most two quads, both from one beat.
      - 3
      - 4
 
-SLOTS is a parameter of the expander, crossbar and merge, and the design point is 32. A fully covered
-2x2-rate tile has 4096 fine pixels, 128 beats of two quads and 32 slots each, so it fills in 128 cycles when
-the beats are conflict-free, which the bank mapping guarantees for two quads side by side or stacked. With an
-eight-color crossbar a slot cycle takes colors from at most two quads, so 25 to 31 slots fill no faster than
-24. At 24 slots the same tile needs 171 to 256 cycles depending on quad order, and two 4x4 quads take six
-pieces, which breaks the ten-cycle bound below. The block is synthesized once at 24 slots to record the size
-difference, and SLOTS stays 32.
+SLOTS is a parameter of the fragment input, expander, crossbar and merge, and the design point is 32. A fully
+covered 2x2-rate tile has 4096 fine pixels, 128 beats of two quads and 32 slots each, so it fills in 128 cycles
+when the beats are conflict-free, which the bank mapping guarantees for two quads side by side or stacked. A
+slot cycle holds one beat, so with fewer slots each of these beats takes at least two slot cycles and the tile
+fills in 256 cycles or more. At 24 slots a beat of two 4x4 quads also takes six pieces, and its last piece
+lands 12 cycles after acceptance, which breaks the ten-cycle bound below. SLOTS therefore stays 32. The block
+was synthesized once at 24 slots to record the size difference (run S1): 58,635 cells against 73,464 at 32.
 
 The ten-cycle bound
 -------------------
@@ -176,13 +200,13 @@ into tile memory within 10 cycles of its acceptance. Piece i of a beat accepted 
 A+2+i and reaches the memory write edge at A+7+i, provided C2 is free when the beat arrives. The largest beat
 has k = 4 (two 4x4 quads), so its last piece lands at A+10 and no stage can be added to the pipeline.
 
-C2 is kept free by the registered frag_ready. In the cycle that ends with the acceptance at A, the next value
-of frag_ready is computed from the beat on the port: each lane's draw rate, that lane's own image entry from the
+C2 is kept free by the registered frag_ready. In the cycle that ends with the acceptance at A, the next value of
+frag_ready is computed from the beat on the port: each lane's draw rate, that lane's own image entry from the
 current record (selected by its origin bits x[5:3] and y[5:3]), COMBINE, CTRL.RATE_ENABLE and the aspect
-reduction. These give the real piece count k. frag_ready is loaded with 0 at A when k > 1 and stays 0 in the
-cycles ending at A+1 to A+k-1. The next beat is accepted at A' >= A+k and needs C2 at A'+2 >= A+k+2, one edge
-after the last piece of the previous beat was loaded at A+k+1. No beat waits for C2, so the bound holds for
-every stream that has had no conflict since the pipeline was last empty.
+reduction. These give the combined rate that the beat carries into C0 and the real piece count k. frag_ready is
+loaded with 0 at A when k > 1 and stays 0 in the cycles ending at A+1 to A+k-1. The next beat is accepted at A' >=
+A+k and needs C2 at A'+2 >= A+k+2, one edge after the last piece of the previous beat was loaded at A+k+1. No beat
+waits for C2, so the bound holds for every stream that has had no conflict since the pipeline was last empty.
 
 After a conflict the bound holds again only once the pipeline has emptied. The hold of k-1 cycles counts every
 cycle, stalled ones included, so a beat accepted in a stall cycle waits in the skid, and a later beat can wait
@@ -238,8 +262,8 @@ by side make an aligned 4 x 4 block, and two stacked make 8 consecutive rows. A 
 apart, and pieces that mix rates (a 2x2 quad followed by half of a 4x4 quad, for example), can conflict and are
 replayed. The row-segment property lets the drain read one segment of a row per cycle.
 
-Rate record ring
-----------------
+Rate records and the combined rate
+----------------------------------
 
 The rate image is held in two fakeram7_256x32 (one 32-bit read/write port, 8.36 x 42.0 um). Record n,
 counted from 0 after a gpu reset, is written to memory n mod 2 in slot (n/2) mod 32, at words slot*8 to
@@ -255,6 +279,16 @@ In that cycle the loader wins and the fill write waits, and rate_ready stays low
 occupied. frag_ready is low while the record of the tile that is open, or that the next beat would open, has
 not been loaded.
 
+The combined rate is formed once, in cpr_frag_in at the fragment port, in the cycle that accepts the beat,
+because the registered frag_ready needs the piece count of that beat in that cycle. Each valid lane selects
+entry y[5:3]*8 + x[5:3] of the current record by its origin bits on the port, combines it with its draw rate
+by COMBINE.MODE (as keep while CTRL.RATE_ENABLE is 0) and reduces the aspect. The 4-bit result replaces the
+draw rate in the beat that is written into the skid or the C0 register, and the same values give the piece
+count. The record is expanded one-hot per axis, and the combiner runs for each of the three field values in
+parallel with the lookup, so the late origin bits only select an entry and then a result. C1 registers the
+beat unchanged. The current record changes only at the end of a drain and the applied set only while no tile
+is open, so the result is the same as combining in C1.
+
 The link carries no tile number, so the unit and L2 must agree on the count. A tile consumes its record
 whether CTRL.RATE_ENABLE is 1 or 0, and L2 sends one record for every tile. If a disabled image skipped
 records, the first tile after re-enabling would take a stale record and every later tile would be off by the
@@ -264,25 +298,32 @@ Store interlock and drain
 -------------------------
 
 frag_store travels down the pipeline as a marker on the last piece of the store beat. The marker moves into C5
-with that piece's final winners, at the edge at which C4 holds the piece and does not stall, and then into C6.
-The drain starts at the edge D at which the marker leaves C6 (not C5), which is A+6+k for a store beat accepted
-at A with k pieces and no conflicts. Replays delay the marker with the writes ahead of it, so the drain always
-follows the tile's last write. frag_ready is low from the acceptance of the store beat until the drain has read
-and cleared every word.
+with that piece's final winners, at the edge at which C4 holds the piece and does not stall, and then into C6. The
+drain starts at the edge D at which the marker leaves C6 (not C5), which is A+6+k for a store beat accepted at A
+with k pieces and no conflicts. Replays delay the marker with the writes ahead of it, so the drain always follows
+the tile's last write. frag_ready is low from the acceptance of the store beat through the cycle that follows the
+edge at which the drain reads its last words, one cycle longer than the tile stays open, because the next tile's
+record is taken, or found missing, at that edge.
 
 The drain reads beat b (row b >> 2, segment b & 3, eight words) from eight banks at once. Its read address
 registers are loaded at D, the memories read at D+1, the bank read registers load at D+2, the rotated beat
 enters the output buffer at D+3, and the first beat is transferred at D+4 when store_ready is high. The
-words read at edge R are written back with the applied CLEAR at R+1 through their write ports, which the
-pipeline no longer uses. With store_ready high the reads run at D+1 to D+256, the clear writes end at D+257,
-when the tile closes, and beat 255 leaves at D+259.
+clear write of the words read at edge R is loaded into the C6 write register of each bank at R, with the
+applied CLEAR on both pixels, and reaches the memory at R+1. The pipeline writes nothing then. With
+store_ready high the reads run at D+1 to D+256 and the clear writes at D+2 to D+257, and beat 255 leaves at
+D+259. The tile closes at D+256, the edge of its last read. A waiting register set can be applied at D+257 at
+the earliest, after the last clear color has been taken at D+256, and the next tile's first beat is accepted
+at D+258 at the earliest.
 
 For a one-piece last beat accepted at A and an empty store beat at A+1, D = A+8 and the first store beat is
 transferred at A+12. This is the latency_cycles figure of the interface specification.
 
-Reads are issued only against free entries of the output buffer, counting the reads in flight. The loop from a
-freed entry to the next beat entering the buffer is about three cycles, and the buffer is that deep (three
-beats of 512 bits), so the drain keeps one beat per cycle with store_ready high and never overruns when it falls.
+Reads are issued against four read credits, each held from the read until its beat is transferred. A read
+issued at the edge that transfers a beat enters the buffer three edges later and can leave at the fourth, so
+the loop is four cycles long, and four credits keep one beat per cycle with store_ready high. The output
+buffer holds four beats of 513 bits: a head register that drives store_data and store_last directly from its
+flops, and three entries queued behind it. It has room for every credited beat, so it never overruns whatever
+store_ready does.
 A destructive read that stopped on a registered full flag would lose a beat on a late stop, and a more careful
 stop on that flag would slow the drain to 341 to 510 cycles.
 
@@ -318,8 +359,10 @@ frag_ready is held low, and the set is applied at the end of a cycle in which fr
 was still idle. This avoids a beat that opens a tile under a set that changes in the same edge, which could
 disable the unit in mid-tile (the store beat would never be accepted) or give the beat a piece count from the
 old mode. The hold is computed from the state after the edge (no tile open and a changed set waiting), so
-frag_ready is already low in the first idle cycle after a drain ends. Every tile is therefore resolved and
-drained under one applied set, and the applied ENABLE is 1 whenever a tile is open.
+frag_ready is already low in the first idle cycle after a drain ends. It is also computed from the state before
+the edge, so frag_ready stays low in the cycle after the edge that applies the set, because its register was
+loaded at that edge from the old ENABLE and before any clear pass had started. Every tile is therefore resolved
+and drained under one applied set, and the applied ENABLE is 1 whenever a tile is open.
 
 The synchronized req falls while a captured, changed set waits only when a cfg reset has dropped req. The gpu
 side then drops the captured set, raises no ack and waits for the next rising edge of req. The cfg side
@@ -415,40 +458,40 @@ Modes and scan
      - 1
      - both 10 ns
 
-Every flop except the two asynchronous-reset flops of each cpr_rst_sync is a scan flop. The chains hold one
-clock domain each, so no lockup latches are needed. They are stitched by location after the first global
-placement into 16 chains of gpu_clk flops on scan_in[15:0] and scan_out[15:0] and one chain of cfg_clk flops
-on bit 16. About 10,000 to 11,000 gpu_clk flops give 625 to 690 per chain, under the limit of about 700, and
-a load takes about 7 us at 100 MHz. cpr_icg wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which
-opens every gate during shift. In the RTL the scan ports exist and scan_out is tied low.
+Every flop except the two asynchronous-reset flops of each cpr_rst_sync is a scan flop. The chains hold one clock
+domain each, so no lockup latches are needed. They are stitched by location after the first global placement into
+16 chains of gpu_clk flops on scan_in[15:0] and scan_out[15:0] and one chain of cfg_clk flops on bit 16. Run P1
+swapped 12,850 flops, about 110 of them on cfg_clk, so each gpu_clk chain holds about 800 flops and a load takes
+about 8 us at 100 MHz. cpr_icg wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which opens every gate
+during shift. In the RTL the scan ports exist and scan_out is tied low.
 
 Floorplan
 ---------
 
-The outline comes from a starting utilization of 46%, counting standard cells and macros over the core area,
-measured on the scan netlist before placement. The macros take 16 x 8.36 x 33.6 + 2 x 8.36 x 42.0 = 4,494 +
-702 = 5,197 um2. Cell area is estimated at 7,000 to 8,500 um2 until the first synthesis, and the outline is
-fixed from the measured figure at RTL freeze. The core is taller than wide, height/width 1.15 to 1.25, because
-the east edge carries 515 pins and four stacked banks below the keep-out.
+The outline comes from a starting utilization of 46%, counting standard cells at the size of their scan twins
+and the macros over the core area. The macros take 16 x 8.36 x 33.6 + 2 x 8.36 x 42.0 = 4,494 + 702 =
+5,197 um2. The core is taller than wide, height/width 1.20, because the east edge carries 515 pins and four
+stacked banks below the keep-out. The figures below are measured in runs S1 and P1, and the core's sides are
+snapped to the site width and the row height.
 
-.. list-table:: Core outline at 46% utilization (estimate)
+.. list-table:: Outline
    :header-rows: 1
 
-   * - Cell area (um2)
-     - Core area (um2)
-     - Width x height at 1.15 (um)
-     - at 1.20 (um)
-     - at 1.25 (um)
-   * - 7,000
-     - 26,510
-     - 152 x 175
-     - 149 x 178
-     - 146 x 182
-   * - 8,500
-     - 29,780
-     - 161 x 185
-     - 158 x 189
-     - 154 x 193
+   * - Item
+     - Figure
+     - Derivation
+   * - Cells after synthesis
+     - 73,464 cells, 10,505 um2
+     - run S1, 15,596 um2 with the memories
+   * - Cells at scan-twin size
+     - 11,441 um2
+     - run P1
+   * - Core
+     - 173.66 x 208.17 um
+     - (11,441 + 5,197) / 0.46 = 36,170 um2 at height/width 1.20, snapped
+   * - Die
+     - 177.98 x 212.49 um
+     - core with a margin of 2.16 um on each side
 
 The floorplan follows the data flow from west to east.
 
@@ -456,12 +499,13 @@ The floorplan follows the data flow from west to east.
   centre. The centre's density is capped at about 60% so that the buffers of later hold and slew fixes fit
   there.
 - Tile memory fills the east half as two double columns. Each double column is two columns of four banks
-  facing a shared logic channel of 14 um, with the west column in MY (pins east) and the east column in R0
-  (pins west). The write registers, read registers and hold cells sit in the channels. A double column is
-  2 x 8.36 + 14 = 30.7 um wide, and the field is four banks high, 4 x 33.6 = 134.4 um plus spacing, about
-  140 um. It ends below the keep-out's lower edge, which lies 148 to 163 um above the south edge.
-- A strip of at least 14 um along the east edge holds the store output buffer. The field and the strip take
-  2 x 30.7 + 14 = 75.4 um of the width.
+  facing a shared logic channel of 15.12 um, with the west column in MY (pins east) and the east column in R0
+  (pins west). Column g from the west holds bank group g, banks 4g to 4g+3. The write registers, read
+  registers and hold cells sit in the channels. A double column is 2 x 8.36 + 15.12 = 31.84 um wide, and the
+  two stand back to back with a blocked gap of 1.08 um. The field is four banks high at a pitch of 34.56 um,
+  3 x 34.56 + 33.6 = 137.28 um, and ends at 178.32 um, below the keep-out's lower edge at 182.49 um.
+- A strip of 15.12 um along the east edge holds the store output buffer. The field and the strip take
+  2 x 31.84 + 1.08 + 15.12 = 79.9 um of the width.
 - The rate memories stand upright near the south edge, west of centre, facing each other across the rate
   logic, with the rate pins below them. The register port and cfg logic sit in the south-west corner.
 - The keep-out is the 30 x 30 um north-east corner, held clear of cells, pins and M1 to M7 routing for the
@@ -469,40 +513,44 @@ The floorplan follows the data flow from west to east.
 - Macros are placed only in R0 or MY, on the placement grid. Every channel beside a macro is at least 14 um
   wide or fully blocked, because narrower rows get no tap cells.
 
-.. list-table:: Pins by edge
+.. list-table:: Pins by edge (run P1)
    :header-rows: 1
 
    * - Edge
      - Ports
      - Pins
+     - Span from the south-west corner (um)
      - Mean pitch (um)
    * - West
      - ``frag_`` (420 inputs and frag_ready)
      - 421
-     - 0.42 over 178
+     - 0.8 to 211.5
+     - 0.50
    * - East
      - store_valid, store_last, store_data, store_ready
      - 515
-     - 0.29 over 148, below the keep-out
+     - 51.3 to 150.3, below the keep-out
+     - 0.19
    * - South
      - ``rate_``, ``reg_``, cfg_clk, cfg_rst_n
      - 203
-     - 0.73 over 149
+     - 19.4 to 59.8
+     - 0.20
    * - North
      - gpu_clk, gpu_rst_n, scan_en, test_mode, scan_in, scan_out
      - 38
-     - west of the keep-out
+     - 2.2 to 145.9, west of the keep-out
+     - 3.9
 
-Pins lie on M4 and M6 on the east and west edges and on M5 and M7 on the north and south edges. The east pitch
-of 0.29 um is six M4 tracks.
+Pins lie on M4 on the east and west edges and on M5 on the north and south edges.
 
 Clock tree
 ----------
 
 The gpu_clk tree is built from the north pin for 60 ps of transition at the slow corner, with clock wires
-estimated on M5. It drives 10,000 to 11,000 flop clock pins and 34 memory clock pins, the rclk and wclk of each
-bank and the clk of each rate memory (about 850 fF). The memory pins hang on the register tree rather than on
-a separate macro tree, and both pins of a bank get the same early arrival.
+estimated on M5. It drives the clock pins of 12,854 flops (run S1), many of them behind clock gates, and 34 memory
+clock pins, the rclk and wclk of each bank and the clk of each rate memory (about 850 fF). The memory pins hang on
+the register tree rather than on a separate macro tree, and both pins of a bank get the same early arrival.
 
 Hold at the memory inputs sets that early arrival. The figures below rest on the memories' typical-only
 Liberty and are estimates.
@@ -566,18 +614,21 @@ Sizes and margins
      - 12 cycles
      - D = A+8, first transfer at D+4
    * - Tile period at full rate
-     - about 390 cycles
-     - 128 (fill) + 1 (store beat) + 7 (to D) + 257 (drain and clear)
+     - 393 cycles
+     - 128 edges from the first beat to the store beat, 7 more to D, 258 from D to the next acceptance
    * - Rate link
      - 4 cycles a beat, 8 a record
      - one 32-bit write per cycle into one rate memory
    * - Rate ring
      - 64 records
      - 2 memories x 32 slots of 8 words
+   * - Cells
+     - about 73,500
+     - run S1, 73,464 at 32 slots (58,635 at 24)
    * - Flops
-     - 10,000 to 11,000
-     - stage registers C0 to C6 with the skid (about 6,300), bank read registers (1,024), output buffer
-       (3 x 513), two records and the fill buffer (640), control and cfg (about 500)
+     - 12,854
+     - run S1, mainly stage registers C0 to C6 with the skid (about 8,700), bank read registers (1,024),
+       output buffer (4 x 513), two records and the fill buffer (640)
    * - Port budget inside the cycle
      - 620 ps in, 620 ps out
      - fragment link, 1000 - 350 - 30 ps
@@ -585,27 +636,62 @@ Sizes and margins
      - 970 ps
      - 1000 ps less 30 ps uncertainty, with 5% derate on cells and nets and 10% on the memories
    * - ECO limit for revision B
-     - about 1,500 instances
-     - 3% of about 50,000
+     - about 2,200 instances
+     - 3% of the final instance count, about 73,500 cells
 
 Revision B is an ECO on revision A's routed database that tightens data transition from 150 ps to 100 ps and
 hold uncertainty from 5 ps to 10 ps, touching at most 3% of instances. Its expected size is the number of
 nets over 100 ps at SS plus the hold endpoints under 10 ps at FF in revision A, and every revision A run
-reports both. The slot color nets are the likeliest slew fixes. Each of the 1,024 slot color bits feeds 32
-bank lanes (25 to 40 fF), which one RVT BUFx4 drives in 91 to 112 ps at SS, so about 1,280 fixes would come
-before any hold fix. The C5 selection is therefore organized by bank group to bound these fanouts in the RTL,
-and revision A keeps ordinary repair margins rather than revision B's figures.
+reports both. Selected flat, each of the 1,024 slot color bits would feed 32 bank lanes (25 to 40 fF), which
+one RVT BUFx4 drives in 91 to 112 ps at SS, and about 1,280 slew fixes would come before any hold fix. The
+selection by bank group in C5 leaves each bit about four loads, and revision A keeps ordinary repair margins
+rather than revision B's figures.
 
 Verification
 ------------
 
-A Python reference model of this specification (model/cpr_ref.py) gives the expected tiles. A separate
-generator writes fixed scenario files into tests/cases/ with those tiles, and the SystemVerilog testbench,
-written from the interface specification by an author other than the RTL's, plays them with nothing random
-inside it. A failure therefore replays cycle for cycle. The split between the scenario writer and the player
-follows *VHDLで作る AXI Bus Function Model「Dummy_Plug」の紹介* (an introduction to Dummy_Plug, an AXI bus
-function model written in VHDL), section "Dummy_Plug の設計方針" (design policy of Dummy_Plug). The workload
-run prints fill_cycles, drain_cycles and latency_cycles and gives the switching activity for power.
+A Python reference model of this specification (model/cpr_ref.py) gives the expected tiles. A generator in
+tests/gen writes twelve fixed scenario files into tests/cases/ with those tiles, and the SystemVerilog testbench
+(tb/cpr_tb.sv), written from the interface specification, plays them with nothing random inside it. A failure
+therefore replays cycle for cycle. The split between the scenario writer and the player follows *VHDLで作る
+AXI Bus Function Model「Dummy_Plug」の紹介* (an introduction to Dummy_Plug, an AXI bus function model written
+in VHDL), section "Dummy_Plug の設計方針" (design policy of Dummy_Plug).
+
+.. list-table:: Scenarios
+   :header-rows: 1
+
+   * - Scenario
+     - Content
+   * - workload
+     - Full 2x2-rate tiles in raster and Morton order and mixed-rate tiles, with the figures.
+   * - rates
+     - Every rate from 1x1 to 4x4, streams of split beats, and every combiner mode.
+   * - conflicts
+     - Mixed-rate bank conflicts and replays, with frag_valid held through the stall.
+   * - overdraw
+     - One pixel written by both lanes and by later beats, and partial coverage at tile edges.
+   * - rate_ring
+     - Late rate records, a full record ring, and fill against loader on one memory.
+   * - backpressure
+     - store_ready low at every position of the drain, and long stalls.
+   * - config
+     - Register writes during a tile and at its boundary, and CLEAR changes.
+   * - reset_gpu, reset_cfg, reset_both
+     - Each reset alone and both together, in traffic, during a replay and during a drain.
+   * - reset_transfer
+     - Resets of the minimum length in each cycle of a configuration transfer.
+   * - first_access
+     - An access in the first cycle after each reset ends.
+
+The testbench compares every drained tile with its expected rows, and checks that store_last is 1 on beat 255
+alone, that store_valid is 0 outside a drain and that a store beat is held stable until it is taken. On the
+register port it checks the acknowledge rule with a limit of 32 cfg_clk cycles, reg_rdata at 0 without reg_ack,
+the read values, PENDING at 1 in a STATUS read two cfg_clk cycles after a write, and PENDING reaching 0 within 200
+cfg_clk cycles of a poll. It checks that the handshake outputs are 0 in reset and never unknown after it, and that
+frag_ready is low for 128 cycles after a gpu reset, at edges A+1 to A+k-1 after a beat of k pieces, and from a
+store beat until beat 240 of its drain. In workload it prints fill_cycles, drain_cycles and latency_cycles and
+fails above 128, 256 and 12. Every tile that a reset did not drop must have drained by the end, and a watchdog
+limits each run. The workload run also gives the switching activity for power.
 
 Decisions from the protocol models
 ----------------------------------
@@ -620,9 +706,9 @@ settled the following rules, which are stated above. Each is given with the case
 - When the synchronized req falls while a changed set waits, the gpu side drops the set and raises no ack.
   Applying it and raising ack let the cfg side take that ack as the answer to the request that it raised after
   its reset, so PENDING read 0 with the pre-reset set applied.
-- The hold of frag_ready for a waiting set is computed from the next state. Computed from the current state it
-  leaves frag_ready high in the first idle cycle after a drain, and a backlogged fragment stream then opens a
-  tile at that edge every time, so the set can wait for ever.
+- The hold of frag_ready for a waiting set is computed from the next state as well as the current one.
+  Computed from the current state alone it leaves frag_ready high in the first idle cycle after a drain, and a
+  backlogged fragment stream then opens a tile at that edge every time, so the set can wait for ever.
 - The synchronizer flops have no reset, and the request edge detector resets to 0. A detector that took the
   level of req at release would miss a request that was already high, and the cfg side would wait for its ack
   for ever.
@@ -630,8 +716,8 @@ settled the following rules, which are stated above. Each is given with the case
   reset, and the case is harmless because the applied ENABLE is 0 until the set arrives.
 - An accepted beat enters the C0 register directly when the skid is empty and C0 loads. A beat that always
   passed through the skid would take one more cycle, and a four-piece beat would miss the ten-cycle bound.
-- frag_ready does not look at the skid fill level. The stall, the hold of k-1 cycles and the store interlock
-  already keep the skid from overflowing, and the model asserts that it never does.
+- The stall, the hold of k-1 cycles and the store interlock keep the skid from overflowing. The model leaves
+  out the fill-level term of frag_ready and asserts that the skid never overflows, so that term is a guard.
 - The store marker moves into C5 with the final winners of the last piece, and the drain starts as it leaves
   C6. A drain started as the marker left C5 read the tile while its last writes were still in C6.
 - The ten-cycle bound and latency_cycles are stated for streams without a conflict since the pipeline was last

@@ -28,8 +28,8 @@ not started. Open items stand in `signoff/pending`.
 | Fill of a fully covered 2x2-rate tile | 128 cycles | 128 cycles | bench, workload |
 | Drain of a tile | 256 cycles | 256 cycles | bench, workload |
 | Latency, last quad to first store beat | 12 cycles (specification) | 12 cycles | bench, workload |
-| Cells | about 50,000 planned, 100,000 ceiling | 73,464 after synthesis (58,635 at 24 slots) | S1 |
-| Start utilization | 46% | 46.06% | P1 |
+| Cells | about 50,000 estimated in the requirements, 100,000 ceiling | 73,464 after synthesis (58,635 at 24 slots); the planned size is corrected to about 73,500 | S1 |
+| Start utilization | 46% | 46.0% | P1 |
 | Outline height/width | 1.0 to 1.25 (plan 1.15 to 1.25) | 212.49 / 177.98 = 1.19 | P1 |
 | SLVT share | at most 35% of cells | 5.3% after synthesis | S1 |
 | Hold, SS and FF | 5 ps uncertainty | not yet measured (no clock tree) | |
