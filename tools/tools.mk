@@ -62,3 +62,10 @@ sim:
 	printf '%s\n' $(MACRO_MODELS) $(SIM_KIT_CELLS) $(RTL_FILES) $(BENCH) > build/sim/files.f
 	$(SIM) $(SIM_OPTIONS) -f build/sim/files.f --top cpr_tb +test=$(T) +period_ns=1 2>&1 | tee build/sim/$(T).log | tail -n 5
 	tail -n 1 build/sim/$(T).log | grep -qx 'BENCH PASS'
+
+# reset check: four-state simulation of the synthesized netlist from X
+RESET_X_NETLIST ?= build/synth/$(TOP).v
+
+.PHONY: reset-x-check
+reset-x-check: $(RESET_X_NETLIST)
+	SIM="$(SIM) $(SIM_OPTIONS) -nospecify" bash scripts/reset_x_check.sh $(RESET_X_NETLIST)
