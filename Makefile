@@ -27,6 +27,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/scan.mk
 
 .PHONY: help
 help:
