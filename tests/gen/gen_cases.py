@@ -309,6 +309,183 @@ def conflict_beat(rng, record, regs, kind):
     return best[1]
 
 
+# slot pairs of the merge
+
+PAIR_RELATIONS = ["bank", "column", "row", "word", "pixel"]
+SMALL_RATES = [0x0, 0x4, 0x1, RATE_2X2, RATE_4X2, RATE_2X4, RATE_4X4]
+
+
+def stream_positions(lanes, record, regs):
+    positions = []
+    for index, lane in enumerate(lanes):
+        if lane is None:
+            continue
+        foot_w, foot_h = ref.lane_footprint(lane, record, regs)
+        x0 = lane.x & ~(2 * foot_w - 1)
+        y0 = lane.y & ~(2 * foot_h - 1)
+        for p in range(4):
+            for fy in range(foot_h):
+                for fx in range(foot_w):
+                    x = x0 + (p & 1) * foot_w + fx
+                    y = y0 + (p >> 1) * foot_h + fy
+                    positions.append((index, p, fy * 4 + fx, x, y))
+    return positions
+
+
+def related(relation, first, second):
+    (x0, y0), (x1, y1) = first, second
+    same_word = x0 >> 1 == x1 >> 1 and y0 == y1
+    if relation == "bank":
+        return ref.bank_of(x0, y0) == ref.bank_of(x1, y1) and not same_word
+    near = ref.bank_of(x0, y0) == ref.bank_of(x1, y1) or x0 & 1 == x1 & 1
+    if relation == "column":
+        return x0 >> 1 == x1 >> 1 and y0 != y1 and near
+    if relation == "row":
+        return y0 == y1 and x0 >> 1 != x1 >> 1 and near
+    if relation == "word":
+        return same_word and x0 != x1
+    return (x0, y0) == (x1, y1)
+
+
+def pair_layouts(record, regs):
+    # slot positions of each lane pair at origin 0, by piece
+    layouts = []
+    choices = SMALL_RATES + [None]
+    for rate0 in choices:
+        for rate1 in choices:
+            if rate0 is None and rate1 is None:
+                continue
+            lanes = [None if r is None else ref.Lane(0, 0, r, [0] * 4, [0] * 4) for r in (rate0, rate1)]
+            positions = stream_positions(lanes, record, regs)
+            for start in range(0, len(positions), ref.SLOTS):
+                layouts.append(((rate0, rate1), start, positions[start:start + ref.SLOTS]))
+    return layouts
+
+
+def lane_origins(rate, record, regs):
+    foot_w, foot_h = ref.lane_footprint(ref.Lane(0, 0, rate, [0] * 4, [0] * 4), record, regs)
+    return [(x, y) for y in range(0, 64, 2 * foot_h) for x in range(0, 64, 2 * foot_w)], foot_w, foot_h
+
+
+def pair_beat(rng, record, regs, layouts, older, younger, relation, used, tries=300):
+    fits = [layout for layout in layouts if younger < len(layout[2])]
+    for _ in range(tries):
+        rates, _, piece = rng.choice(fits)
+        a, b = piece[older], piece[younger]
+        origins = [None, None]
+        sizes = [None, None]
+        for lane in range(2):
+            if rates[lane] is not None:
+                choices, foot_w, foot_h = lane_origins(rates[lane], record, regs)
+                sizes[lane] = (foot_w, foot_h)
+                origins[lane] = rng.choice(choices)
+        options = []
+        moving = b[0]
+        choices = lane_origins(rates[moving], record, regs)[0]
+        for origin in choices:
+            trial = list(origins)
+            trial[moving] = origin
+            pixel_a = (trial[a[0]][0] + a[3], trial[a[0]][1] + a[4])
+            pixel_b = (trial[b[0]][0] + b[3], trial[b[0]][1] + b[4])
+            if pixel_a in used or pixel_b in used:
+                continue
+            if related(relation, pixel_a, pixel_b):
+                options.append((trial, pixel_a, pixel_b))
+        if not options:
+            continue
+        trial, pixel_a, pixel_b = rng.choice(options)
+        lanes = [None, None]
+        for lane in range(2):
+            if rates[lane] is not None:
+                foot_w, foot_h = sizes[lane]
+                x = trial[lane][0] + rng.randrange(2 * foot_w)
+                y = trial[lane][1] + rng.randrange(2 * foot_h)
+                lanes[lane] = quad(rng, x, y, rates[lane], [0] * 4)
+        for (lane, p, bit, _, _), pixel in ((a, pixel_a), (b, pixel_b)):
+            lanes[lane].coverage[p] |= 1 << bit
+            used.add(pixel)
+        return ref.Beat(lanes)
+    return None
+
+
+def pair_tiles(rng, record, regs, count, beats_per_tile=220):
+    targets = [(o, y, r) for r in PAIR_RELATIONS for y in range(ref.SLOTS) for o in range(y)]
+    rng.shuffle(targets)
+    layouts = pair_layouts(record, regs)
+    tiles = []
+    for _ in range(count):
+        # the store beat replays words of row 0, which the drain reads first
+        used = set()
+        column = 4 * rng.randrange(4)
+        below = (column + 16, 0) if rng.random() < 0.5 else (column, 8 * rng.randrange(1, 8))
+        store = ref.Beat([quad(rng, below[0], below[1], RATE_2X2), quad(rng, column, 0, RATE_2X2)], store=1)
+        for _, _, _, x, y in stream_positions(store.lanes, record, regs):
+            used.add((x, y))
+        beats = []
+        while targets and len(beats) < beats_per_tile:
+            older, younger, relation = targets.pop()
+            beat = pair_beat(rng, record, regs, layouts, older, younger, relation, used)
+            if beat is not None:
+                beats.append(beat)
+        beats.append(store)
+        tiles.append(beats)
+    return tiles
+
+
+def joined_beat(rng, record, regs, pieces):
+    while True:
+        rates = [rng.choice(SMALL_RATES), rng.choice(SMALL_RATES + [None])]
+        x0, y0 = rng.randrange(64), rng.randrange(64)
+        lanes = [quad(rng, x0, y0, rates[0], partial_coverage(rng) if rng.random() < 0.3 else FULL)]
+        if rates[1] is None:
+            lanes.append(None)
+        else:
+            x1, y1 = (x0 + rng.randrange(-6, 7)) % 64, (y0 + rng.randrange(-6, 7)) % 64
+            lanes.append(quad(rng, x1, y1, rates[1], FULL))
+        if rng.random() < 0.5:
+            lanes.reverse()
+        beat = ref.Beat(lanes)
+        count = ref.slot_cycles(beat, record, regs)
+        if count <= pieces and ref.merge_cycles(beat, record, regs) == count:
+            return beat, count
+
+
+def joined_pairs(beat, record, regs):
+    stream = ref.beat_stream(beat, record, regs)
+    pairs = set()
+    for start in range(0, len(stream), ref.SLOTS):
+        piece = stream[start:start + ref.SLOTS]
+        for younger in range(len(piece)):
+            for older in range(younger):
+                xa, ya, _, ca = piece[older]
+                xb, yb, _, cb = piece[younger]
+                if ca and cb:
+                    if xa >> 1 == xb >> 1 and ya == yb:
+                        pairs.add(("word", older, younger))
+                    elif ref.bank_of(xa, ya) != ref.bank_of(xb, yb):
+                        pairs.add(("bank", older, younger))
+    return pairs
+
+
+def joined_tile(rng, record, regs, fill=128, candidates=16):
+    # beats that add the most slot pairs sharing a word, or on two banks, summing to the fill figure
+    seen = set()
+    beats = []
+    budget = fill - 1
+    while budget >= 0:
+        best = None
+        for _ in range(candidates):
+            beat, count = joined_beat(rng, record, regs, max(1, min(2, budget)))
+            pairs = joined_pairs(beat, record, regs)
+            gain = len(pairs - seen)
+            if best is None or gain > best[0]:
+                best = (gain, beat, pairs, count)
+        seen |= best[2]
+        beats.append(best[1])
+        budget -= best[3]
+    beats.append(ref.Beat([None, None], store=1))
+    return beats
+
 def conflict_tile(rng, record, regs, kind, count):
     beats = [conflict_beat(rng, record, regs, kind) for _ in range(count)]
     beats[-1].store = 1
@@ -447,11 +624,17 @@ def conflicts():
     sc.apply()
     record = random_record(rng, [0x0, 0x1, 0x4, 0x5])
     sc.tile(conflict_tile(rng, record, sc.unit.applied, "random", 56), record, note="conflicts under sum")
+
+    # every slot pair on one bank, one column, one row, one word and one pixel, with the store beat replayed
+    pairs = random.Random(313)
+    record = [0] * 64
+    for beats in pair_tiles(pairs, record, sc.unit.applied, 12):
+        sc.tile(beats, record, note="two covered slots per beat, store beat with a replay in row 0")
     return sc
 
 
 def overdraw():
-    sc = Scenario("overdraw", 404)
+    sc = Scenario("overdraw", 404, figures=1, measure=3)
     rng = sc.rng
     sc.begin(ctrl=3, combine=ref.MODE_KEEP, clear=0x11223344)
 
@@ -471,6 +654,11 @@ def overdraw():
     sc.write(sc.beat_at({"first_beat": sc.beat_count - 47, "beats": 48}, 2), ref.ADDR_COMBINE, ref.MODE_MAX)
     sc.apply()
     sc.tile(overdraw_tile(rng, 48, window=24), note="overlapping quads under max")
+
+    # slots that share a word join without a stall, so the tile fills at one beat a cycle
+    record = [0] * 64
+    sc.tile(joined_tile(random.Random(414), record, sc.unit.applied), record,
+            note="128 conflict-free beats of joined words, measured")
     return sc
 
 
