@@ -14,6 +14,8 @@ set target_supply_top M9
 set target_macros {fakeregfile_128x64 16 fakeram7_256x32 2}
 set macro_orients {R0 MY}
 set async_flop_count 4
+set chain_limit 700
+set synchronizer_first_stages {*u_req_sync.meta* *u_ack_sync.meta* *u_gpu_rst_sync.core_stage?0?* *u_cfg_rst_sync.core_stage?0?*}
 set pin_edges {
   frag_* west
   store_* east
@@ -499,7 +501,97 @@ if {$scan_flops == 0} {
 if {$failures == $before} {
   pass "scan: $scan_flops scan flops, [llength $async_flops] asynchronous reset synchronizer flops"
 }
-puts "note chains are not stitched yet: SI of $tied_low scan flops is tied low"
+
+# chains, once stitched: each scan_in reaches its own scan_out through scan flops alone,
+# within the length limit, and no chain ends on a synchronizer's first stage
+# the scan loads and port reached from a net through buffers and inverters
+proc scan_reach {net port} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        lappend found port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc trace_chain {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port "scan_out\[$index\]"
+  set flops {}
+  for {set step 0} {$step < 5000} {incr step} {
+    set found [scan_reach $net $port]
+    if {$found eq "port"} {
+      return [list ok $flops]
+    }
+    if {[llength $found] != 1} {
+      return [list broken $flops]
+    }
+    set flop [lindex $found 0]
+    lappend flops [$flop getName]
+    set net [[$flop findITerm QN] getNet]
+  }
+  return [list loop $flops]
+}
+
+if {$tied_low > 0} {
+  puts "note chains are not stitched yet: SI of $tied_low scan flops is tied low"
+} else {
+  set before $failures
+  set chain_ports [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]
+  set chained 0
+  set longest 0
+  for {set index 0} {$index < [llength $chain_ports]} {incr index} {
+    lassign [trace_chain $block $index] verdict flops
+    set length [llength $flops]
+    incr chained $length
+    set longest [expr {max($longest, $length)}]
+    if {$verdict ne "ok"} {
+      fail "scan: chain $index is $verdict after [llength $flops] flops"
+      continue
+    }
+    if {$length > $chain_limit} {
+      fail "scan: chain $index holds $length flops, over $chain_limit"
+    }
+    foreach pattern $synchronizer_first_stages {
+      if {[string match $pattern [lindex $flops end]]} {
+        fail "scan: chain $index ends on the synchronizer first stage [lindex $flops end]"
+      }
+    }
+  }
+  if {$chained != $scan_flops} {
+    fail "scan: the chains hold $chained of $scan_flops scan flops"
+  }
+  if {$failures == $before} {
+    pass "chains: [llength $chain_ports] chains hold all $chained scan flops, the longest $longest"
+  }
+}
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"
