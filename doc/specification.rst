@@ -459,10 +459,10 @@ Modes and scan
      - both 10 ns
 
 Every flop except the two asynchronous-reset flops of each cpr_rst_sync is a scan flop. The chains hold one clock
-domain each, so no lockup latches are needed. They are stitched by location after the first global placement into
-16 chains of gpu_clk flops on scan_in[15:0] and scan_out[15:0] and one chain of cfg_clk flops on bit 16. Run P1
-swapped 12,850 flops, about 110 of them on cfg_clk, so each gpu_clk chain holds about 800 flops and a load takes
-about 8 us at 100 MHz. cpr_icg wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which opens every gate
+domain each, so no lockup latches are needed. The chain count follows from the first synthesis: 12,736 gpu_clk flops
+in chains of at most about 700 need 19 chains, so the block has 20, 19 of gpu_clk flops on scan_in[18:0] and
+scan_out[18:0] (670 or 671 flops each) and one of 114 cfg_clk flops on bit 19. They are stitched by location after
+the first global placement, and a load takes about 6.7 us at 100 MHz. cpr_icg wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which opens every gate
 during shift. In the RTL the scan ports exist and scan_out is tied low.
 
 Floorplan
@@ -665,17 +665,22 @@ in VHDL), section "Dummy_Plug の設計方針" (design policy of Dummy_Plug).
    * - workload
      - Full 2x2-rate tiles in raster and Morton order and mixed-rate tiles, with the figures.
    * - rates
-     - Every rate from 1x1 to 4x4, streams of split beats, and every combiner mode.
+     - Every rate from 1x1 to 4x4, streams of split beats and every combiner mode, with a measured tile under sum
+       whose quads all resolve to 2x2 through their own image entries.
    * - conflicts
-     - Mixed-rate bank conflicts and replays, with frag_valid held through the stall.
+     - Mixed-rate bank conflicts and replays with frag_valid held through the stall, conflicts and joins
+       between every pair of slots, and store beats whose words replay.
    * - overdraw
-     - One pixel written by both lanes and by later beats, and partial coverage at tile edges.
+     - One pixel written by both lanes and by later beats, partial coverage at tile edges, and a measured tile of
+       joined words.
    * - rate_ring
-     - Late rate records, a full record ring, and fill against loader on one memory.
+     - Late rate records, a full record ring, fill against loader on one memory, and tiles with the rate image
+       disabled between enabled ones, each with its own record.
    * - backpressure
      - store_ready low at every position of the drain, and long stalls.
    * - config
-     - Register writes during a tile and at its boundary, and CLEAR changes.
+     - Register writes during a tile and at its boundary, CLEAR changes, and ENABLE cleared during a drain
+       while the next tile's beats wait.
    * - reset_gpu, reset_cfg, reset_both
      - Each reset alone and both together, in traffic, during a replay and during a drain.
    * - reset_transfer
@@ -689,8 +694,8 @@ register port it checks the acknowledge rule with a limit of 32 cfg_clk cycles, 
 the read values, PENDING at 1 in a STATUS read two cfg_clk cycles after a write, and PENDING reaching 0 within 200
 cfg_clk cycles of a poll. It checks that the handshake outputs are 0 in reset and never unknown after it, and that
 frag_ready is low for 128 cycles after a gpu reset, at edges A+1 to A+k-1 after a beat of k pieces, and from a
-store beat until beat 240 of its drain. In workload it prints fill_cycles, drain_cycles and latency_cycles and
-fails above 128, 256 and 12. Every tile that a reset did not drop must have drained by the end, and a watchdog
+store beat until beat 240 of its drain. In workload, rates and overdraw it prints fill_cycles, drain_cycles and
+latency_cycles for one tile and fails above 128, 256 and 12; the workload's figures are the design's. Every tile that a reset did not drop must have drained by the end, and a watchdog
 limits each run. The workload run also gives the switching activity for power.
 
 Decisions from the protocol models

@@ -584,8 +584,42 @@ def all_pairs_tile(rng):
     return beats, record
 
 
+def split_sum_tile(rng):
+    # left half: 2x2 entries drawn at 1x1, right half: 1x1 entries drawn at 2x2, so every quad is 2x2 under sum
+    record = [RATE_2X2 if e % 8 < 4 else 0x0 for e in range(64)]
+    lanes = []
+    for qy in range(16):
+        # the right half first in each row, so the tile ends on a left-half beat
+        for half in (range(8, 16), range(0, 8)):
+            for qx in half:
+                lanes.append(quad(rng, 4 * qx, 4 * qy, 0x0 if qx < 8 else RATE_2X2))
+    return pair_beats(lanes), record
+
+
+def corner_max_tile(rng):
+    # one 4x4 entry in the corner, 2x2 quads elsewhere under max
+    record = [rng.choice([0x0, 0x1, 0x4, RATE_2X2]) for _ in range(64)]
+    record[0] = RATE_4X4
+    lanes = [quad(rng, rng.randrange(8), rng.randrange(8), RATE_2X2)]
+    for x, y in raster_origins():
+        if x >= 8 or y >= 8:
+            lanes.append(quad(rng, x, y, RATE_2X2))
+    return pair_beats(lanes), record
+
+
+def fill_edges(beats, record, regs):
+    """Fill figure of a conflict-free tile: edges from its first acceptance to its last quad beat."""
+    quads = [b for b in beats if b.lane_valid()]
+    return sum(ref.slot_cycles(b, record, regs) for b in quads[:-1]) + 1
+
+
+def largest_entry(record):
+    widths, heights = zip(*(ref.rate_fields(code) for code in record))
+    return (max(widths) << 2) | max(heights)
+
+
 def rates():
-    sc = Scenario("rates", 202)
+    sc = Scenario("rates", 202, figures=1)
     rng = sc.rng
     sc.begin(ctrl=3, combine=ref.MODE_KEEP, clear=0x00000000)
 
@@ -607,6 +641,31 @@ def rates():
         sc.apply()
         beats, record = all_pairs_tile(rng)
         info = sc.tile(beats, record, note=f"all rate pairs, ctrl {ctrl} combine {mode}")
+
+    # every quad 2x2 under sum, measured with the set applied before the tile is offered
+    sc.write(sc.drain_end(info), ref.ADDR_COMBINE, ref.MODE_SUM)
+    sc.write("now", ref.ADDR_CTRL, 3)
+    sc.poll()
+    sc.apply()
+    beats, record = split_sum_tile(rng)
+    regs = sc.unit.applied
+    own = fill_edges(beats, record, regs)
+    largest = fill_edges(beats, [largest_entry(record)] * 64, regs)
+    assert own <= 128 and largest > 128
+    assert all(ref.merge_cycles(b, record, regs) == ref.slot_cycles(b, record, regs) for b in beats)
+    beats[0].gap = LATENCY + DRAIN + 400
+    sc.cycles += 400
+    sc.measure = sc.tiles
+    info = sc.tile(beats, record, note=f"2x2 entries at 1x1 and 1x1 entries at 2x2 under sum, measured, "
+                                       f"fill {own} cycles, {largest} with a bound from the largest entry")
+
+    sc.write(sc.beat_at(info, 2), ref.ADDR_COMBINE, ref.MODE_MAX)
+    sc.poll()
+    sc.apply()
+    beats, record = corner_max_tile(rng)
+    beats[0].gap = LATENCY + DRAIN + 400
+    sc.cycles += 400
+    sc.tile(beats, record, note="one 4x4 entry in the corner under max, 2x2 quads elsewhere, not measured")
     return sc
 
 
@@ -689,6 +748,14 @@ def short_tile(rng):
     return pair_beats(lanes, separate_store=rng.random() < 0.5)
 
 
+def region_tile(rng):
+    lanes = []
+    for ey in range(8):
+        for ex in range(8):
+            lanes.append(quad(rng, 8 * ex + rng.randrange(8), 8 * ey + rng.randrange(8), rng.choice(RATES_1X1_TO_4X4)))
+    return pair_beats(lanes)
+
+
 def rate_ring():
     sc = Scenario("rate_ring", 606)
     rng = sc.rng
@@ -707,7 +774,27 @@ def rate_ring():
         if n == 0:
             beats[0].gap = 1200
             sc.cycles += 1200
-        sc.tile(beats, note="records sent ahead, ring full" if n == 0 else None)
+        info = sc.tile(beats, note="records sent ahead, ring full" if n == 0 else None)
+
+    # rate image off between enabled tiles, each tile taking its own record
+    plan = [3, 1, 1, 1, 3, 3]
+    records = [random_record(rng) for _ in plan]
+    assert len({tuple(r) for r in records}) == len(plan)
+    for n, ctrl in enumerate(plan):
+        if ctrl != sc.registers[ref.ADDR_CTRL]:
+            sc.write(sc.store_at(info, 10), ref.ADDR_CTRL, ctrl)
+            sc.poll()
+            sc.apply()
+        if ctrl & 2:
+            beats = region_tile(rng)
+            own = ref.resolve_tile(beats, records[n], sc.unit.applied, sc.unit.memory)
+            for other in records[:n] + records[n + 1:]:
+                assert ref.resolve_tile(beats, other, sc.unit.applied, sc.unit.memory) != own
+            note = "rate image on, a quad in every entry"
+        else:
+            beats = short_tile(rng)
+            note = "rate image off"
+        info = sc.tile(beats, records[n], note=note)
     return sc
 
 
@@ -778,7 +865,21 @@ def config():
     sc.write(sc.beat_at(info, 2), ref.ADDR_COMBINE, 0xFFFFFFFF)
     sc.read("now", ref.ADDR_COMBINE, 7)
     sc.apply()
-    sc.tile(small_tile(rng, 40), note="combine mode 7 acts as keep")
+    info = sc.tile(small_tile(rng, 40), note="combine mode 7 acts as keep, enable dropped during its drain")
+
+    # the next tile waits at the port while the enable drops at the drain end, then rises again
+    sc.write(sc.store_at(info, 10), ref.ADDR_CTRL, 2)
+    sc.poll()
+    sc.apply()
+    sc.idle("now", 60)
+    sc.write("now", ref.ADDR_COMBINE, ref.MODE_MIN)
+    sc.write("now", ref.ADDR_CLEAR, clears[5])
+    sc.write("now", ref.ADDR_CTRL, 3)
+    sc.poll()
+    sc.apply()
+    sc.cycles += 600 + 300 + CLEAR_PASS
+    sc.tile(small_tile(rng, 40), random_record(rng, record_codes),
+            note="offered during the previous drain, opens after the enable rises and its clear pass")
     sc.tile(small_tile(rng, 12), note="last tile")
     return sc
 
