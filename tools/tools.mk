@@ -1,6 +1,6 @@
 # tools
 SYNTH = gatesyn
-PNR = laypnr -no_splash -threads $(THREADS)
+PNR = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_splash -threads $(THREADS)
 SIM = poppy sim
 SIM_OPTIONS = --timescale 1ns/1ps
 EQUIV = eqcheck
