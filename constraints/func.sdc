@@ -65,18 +65,18 @@ set_output_delay {*}$cfg_outside -min 0 $reg_outputs
 
 # scan ports
 # the specification budgets the chains in shift only. here they carry nothing, since scan_en is 0,
-# and take the shift budget's share of the period (40%) so that the ports stay timed. chains 0 to 15
-# are on gpu_clk and chain 16 on cfg_clk.
-set gpu_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set gpu_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+# and take the shift budget's share of the period (40%) so that the ports stay timed. chains 0 to 18
+# are on gpu_clk and chain 19 on cfg_clk.
+set gpu_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set gpu_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay {*}$gpu_outside -max 400 $gpu_chain_inputs
 set_input_delay {*}$gpu_outside -min 0 $gpu_chain_inputs
 set_output_delay {*}$gpu_outside -max 400 $gpu_chain_outputs
 set_output_delay {*}$gpu_outside -min 0 $gpu_chain_outputs
-set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[16]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[16]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[16]}]
+set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[19]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[19]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[19]}]
 
 # resets
 # gpu_rst_n is asserted asynchronously and released through its synchronizer, so its wire is

@@ -61,13 +61,13 @@ Ports
      - 1 selects the raw reset pins in place of the synchronized resets.
    * - scan_in
      - in
-     - 17
+     - 20
      -
      - north
-     - Chain inputs. Bits 15:0 are gpu_clk chains, bit 16 the cfg_clk chain.
+     - Chain inputs. Bits 18:0 are gpu_clk chains, bit 19 the cfg_clk chain.
    * - scan_out
      - out
-     - 17
+     - 20
      -
      - north
      - Chain outputs, in the same order. Tied low in the RTL, since the chains are inserted in the layout.

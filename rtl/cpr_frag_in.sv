@@ -8,6 +8,7 @@ module cpr_frag_in #(
 
   input  logic         frag_valid,
   output logic         frag_ready,
+  output logic         ready_reg,
   input  logic         frag_store,
   input  logic [1:0]   frag_lane_valid,
   input  logic [255:0] frag_color,
@@ -149,8 +150,11 @@ module cpr_frag_in #(
   assign beat = {frag_store, frag_lane_valid, frag_color, frag_coverage, frag_x, frag_y, rate};
 
   // skid and C0 register
+  // The port mask follows the reset's asynchronous assertion; everything
+  // inside takes the registered ready, so no register sees that edge.
   assign frag_ready = ready_q & live;
-  assign accept = frag_valid & frag_ready;
+  assign ready_reg = ready_q;
+  assign accept = frag_valid & ready_q;
   assign skid_empty = skid_count_q == 2'd0;
   assign c0_free = ~c0_valid | c0_take;
   assign c0_load = c0_free & (~skid_empty | accept);

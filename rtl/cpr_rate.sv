@@ -80,7 +80,7 @@ module cpr_rate (
 
   // rate link
   assign rate_ready = ready_q & live;
-  assign accept = rate_valid & rate_ready;
+  assign accept = rate_valid & ready_q;
 
   assign fill_mem = fill_beat_q[1];
   assign fill_addr = {fill_beat_q[6:2], fill_beat_q[0], fill_word_q};

@@ -37,7 +37,7 @@ module cpr_regs (
   // access protocol
   assign reg_ack = ack_q & live;
   assign reg_rdata = reg_ack ? rdata_q : 32'h0;
-  assign complete = reg_req & reg_ack;
+  assign complete = reg_req & ack_q;
   assign write = complete & reg_we;
   assign set_write = write & (reg_addr == ADDR_CTRL || reg_addr == ADDR_COMBINE || reg_addr == ADDR_CLEAR);
 

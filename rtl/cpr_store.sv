@@ -74,7 +74,7 @@ module cpr_store (
   // The drain starts as the store marker leaves C6, after the tile's last write.
   assign row = beat_q[7:2];
   assign segment = beat_q[1:0];
-  assign depart = store_valid & store_ready;
+  assign depart = head_valid_q & store_ready;
   assign fetch = (drain_q | marker_q) & (outstanding_q < 3'(DEPTH) | depart);
   assign last_fetch = fetch & beat_q == 8'd255;
 

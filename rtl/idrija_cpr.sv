@@ -34,15 +34,14 @@ module idrija_cpr #(
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [16:0]  scan_in,
-  output logic [16:0]  scan_out
+  input  logic [19:0]  scan_in,
+  output logic [19:0]  scan_out
 );
 
   // resets
-  logic gpu_rst_async_n;
   logic gpu_rst_core_n;
   logic gpu_live;
-  logic cfg_rst_async_n;
+  logic frag_ready_reg;
   logic cfg_rst_core_n;
   logic cfg_live;
 
@@ -126,7 +125,7 @@ module idrija_cpr #(
     .clk         (gpu_clk),
     .rst_n       (gpu_rst_n),
     .test_mode   (test_mode),
-    .rst_async_n (gpu_rst_async_n),
+    .live        (gpu_live),
     .rst_core_n  (gpu_rst_core_n)
   );
 
@@ -134,12 +133,9 @@ module idrija_cpr #(
     .clk         (cfg_clk),
     .rst_n       (cfg_rst_n),
     .test_mode   (test_mode),
-    .rst_async_n (cfg_rst_async_n),
+    .live        (cfg_live),
     .rst_core_n  (cfg_rst_core_n)
   );
-
-  assign gpu_live = gpu_rst_async_n & gpu_rst_core_n;
-  assign cfg_live = cfg_rst_async_n & cfg_rst_core_n;
 
   // register port
   cpr_regs u_regs (
@@ -165,7 +161,7 @@ module idrija_cpr #(
     .xfer_ack    (xfer_ack),
     .idle        (idle),
     .idle_next   (idle_next),
-    .frag_ready  (frag_ready),
+    .frag_ready  (frag_ready_reg),
     .hold        (hold),
     .clear_start (clear_start),
     .enable      (enable),
@@ -184,6 +180,7 @@ module idrija_cpr #(
     .scan_en         (scan_en),
     .frag_valid      (frag_valid),
     .frag_ready      (frag_ready),
+    .ready_reg       (frag_ready_reg),
     .frag_store      (frag_store),
     .frag_lane_valid (frag_lane_valid),
     .frag_color      (frag_color),
@@ -375,6 +372,6 @@ module idrija_cpr #(
   );
 
   // chains are stitched in the layout
-  assign scan_out = 17'h0;
+  assign scan_out = 20'h0;
 
 endmodule

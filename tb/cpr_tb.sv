@@ -59,7 +59,7 @@ module cpr_tb;
   wire store_last;
   wire [511:0] store_data;
   logic store_ready;
-  wire [16:0] scan_out;
+  wire [19:0] scan_out;
 
   idrija_cpr dut (
     .gpu_clk(gpu_clk),
@@ -90,7 +90,7 @@ module cpr_tb;
     .store_ready(store_ready),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(17'd0),
+    .scan_in(20'd0),
     .scan_out(scan_out)
   );
 

@@ -2,7 +2,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 17;
+  localparam int CHAINS = 20;
   localparam int PERIOD = 10;
   localparam int LEAD = 16;
 
