@@ -29,6 +29,11 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/scan.mk
 
+# the clock tree starts from the stitched chains
+CTS_INPUT := $(PNR_DIR)/5_stitch.odb
+include flow/route.mk
+include flow/checks.mk
+
 .PHONY: help
 help:
 	@echo "make ci          what CI runs: model self-test, bench, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -38,6 +43,8 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equiv | early | check-floorplan"
 	@echo "make picture     layout picture of the placed design"
+	@echo "make final       clock tree, routing, fill and GDS"
+	@echo "make signoff     everything to GDS, then the sign-off command and the own checks"
 
 # reference model and scenarios
 .PHONY: cases model-test
@@ -59,3 +66,8 @@ bench:
 .PHONY: ci
 ci:
 	@bash scripts/ci_steps.sh
+
+# every result from a clean checkout to GDS, then the sign-off command and the own checks
+.PHONY: signoff
+signoff: final
+	@bash scripts/signoff_steps.sh

@@ -7,6 +7,11 @@ proc flow_setting {name default} {
   return $default
 }
 
+# the router's own options stand in a file that the make include names
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 set platform_dir [flow_setting PLATFORM_DIR [file join [flow_setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
 set netlist [flow_setting NETLIST build/synth/$design_top.v]
 set sdc_file [flow_setting SDC_FILE constraints/func.sdc]
@@ -77,7 +82,9 @@ set rate_channel 20.52
 set rate_south_gap 10.8
 set row_halo 0.54
 set min_channel 14.0
-set centre_density_cap 60
+# the centre keeps 20% free for later buffers. at 60% the crossbar and merge spread over the bank
+# field, where M6 is the only horizontal signal layer, and global routing overflowed there.
+set centre_density_cap 80
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -1,0 +1,391 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $reports_dir
+
+read_db [flow_setting CTS_INPUT $results_dir/4_place.odb]
+set block [ord::get_db_block]
+
+# slow corner for setup, fast for hold; the memories have a typical view only, read at both
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+set_dont_use $dont_use_cells
+
+# hold repair may use the delay cells, which the general list bars
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a buffer at every port that switches
+buffer_ports -inputs -outputs
+flow_legalize
+
+set dbu [$block getDbUnitsPerMicron]
+
+# memory clock pins
+# They come off the net before the tree is built, since the builder would give them a
+# tree of their own, and are hung on the register tree afterwards (see below).
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend memory_clock_pins $inst $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+if {[llength $memory_clock_pins] != 3 * 34} {
+  error "expected 34 memory clock pins, found [expr {[llength $memory_clock_pins] / 3}]"
+}
+
+# clock trees
+# SLVT buffers take the insertion delay from about 345 to 280 ps, and with it the 5% OCV
+# that every port path pays on its register's clock. They are a few hundred cells against
+# the 35% share that SLVT may take.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use $tree_buffers
+flow_clock_tree $tree_buffers BUFx16f_ASAP7_75t_SL 60 30
+set_dont_use $tree_buffers
+estimate_parasitics -placement
+
+# arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {[regexp {\(gpu_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no rising gpu_clk arrival at [get_full_name $pin]"
+}
+
+proc scene_of {corner} {
+  foreach scene [sta::scenes] {
+    if {[string match "*$corner*" [$scene name]]} {
+      return [$scene name]
+    }
+  }
+  return [[lindex [sta::scenes] 0] name]
+}
+set slow_scene [scene_of slow]
+set fast_scene [scene_of fast]
+
+# registers that launch into a memory, found back through its input pins
+proc launching_clock_pins {inst} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {clk rclk wclk}} continue
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[sta::is_clock $start] && [string match */* [get_full_name $start]]} {
+        lappend found [get_full_name $start]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# nets of the ungated register tree, traced from the clock port through the tree's buffers
+proc ungated_tree_nets {} {
+  set nets [list [[$::block findBTerm gpu_clk] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# hang the memories on the register tree
+# Each memory gets a buffer beside its clock pins, fed from the tree net whose arrival puts
+# the pins memory_clock_lead ahead of the registers that launch into the memory. That keeps
+# hold at the memory inputs (50 ps in the view) met at the fast corner without a chain of
+# delay cells at each of some 2,400 pins. A tree net feeds at most one memory, since the
+# extra wire spoils its slew, and each feed is timed in place, because the buffer's delay
+# depends on the wire to it.
+set memory_clock_lead 50.0
+set memory_clock_buffer BUFx16f_ASAP7_75t_SL
+set taps {}
+foreach net [ungated_tree_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend taps [list $net [get_pins [$iterm getName]] $x $y]
+    }
+  }
+}
+
+# puts a new cell on the row site nearest to a point, for the legalizer to settle
+proc place_on_row {inst x y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set site_width [[$row getSite] getWidth]
+      set snapped [expr {[$box xMin] + $site_width * round(double($x - [$box xMin]) / $site_width)}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {min($snapped, [$box xMax] - [[$inst getMaster] getWidth])}] [$box yMin]
+      $inst setPlacementStatus PLACED
+      return
+    }
+  }
+  error "no row at [expr {$x / $::dbu}] [expr {$y / $::dbu}] for [$inst getName]"
+}
+
+foreach {inst iterm net} $memory_clock_pins {
+  dict lappend memory_pins [$inst getName] $iterm
+}
+
+# nearby taps on free nets, the likeliest first
+proc candidate_taps {pin_x pin_y aim taken count} {
+  set ranked {}
+  foreach tap $::taps {
+    lassign $tap net pin x y
+    if {[$net getName] in $taken} continue
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    if {$distance > 45.0} continue
+    lappend ranked [list [expr {abs([clock_arrival $pin $::slow_scene] - $aim) + 0.25 * $distance}] $tap]
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
+proc feed_memory {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+set memory_buffers {}
+set memory_targets {}
+dict for {name pins} $memory_pins {
+  set inst [$block findInst $name]
+  set arrivals {}
+  foreach pin [launching_clock_pins $inst] {
+    lappend arrivals [clock_arrival [get_pins $pin] $slow_scene]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no register launches into $name"
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $memory_clock_lead}]
+  dict set memory_targets $name $target
+  lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
+
+  set buffer_name memory_clock_[regsub -all {[^A-Za-z0-9]+} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $buffer_name]
+  set clock_net [odb::dbNet_create $block ${buffer_name}_net]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin_iterm $pins {
+    $pin_iterm connect $clock_net
+  }
+  set box [$inst getBBox]
+  set x [expr {[string match *MY* [$inst getOrient]] ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu}]
+  place_on_row $buffer $x $pin_y
+  dict set memory_feed $name [list $buffer $pin_x $pin_y]
+  lappend memory_buffers $buffer_name
+}
+
+# each memory tries its likeliest feeds, timed in place, and keeps the closest
+set taken {}
+dict for {name feed} $memory_feed {
+  lassign $feed buffer pin_x pin_y
+  set target [dict get $memory_targets $name]
+  set pin_name [[[lindex [dict get $memory_pins $name] 0] getMTerm] getName]
+  set best ""
+  set best_error 1e9
+  foreach tap [candidate_taps $pin_x $pin_y [expr {$target - 20.0}] $taken 5] {
+    feed_memory $buffer [lindex $tap 0]
+    estimate_parasitics -placement
+    set error [expr {abs([clock_arrival [get_pins "$name/$pin_name"] $slow_scene] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [lindex $tap 0]
+    }
+  }
+  if {$best eq ""} {
+    error "no free tree net within 45 um of the clock pins of $name"
+  }
+  feed_memory $buffer $best
+  lappend taken [$best getName]
+  puts "memory clock of $name: [format %.1f $best_error] ps from the aimed lead"
+}
+estimate_parasitics -placement
+global_connect
+flow_legalize
+estimate_parasitics -placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc memory_clock_report {file} {
+  set out [open $file w]
+  puts $out [format "%-40s %9s %9s %9s %9s" memory registers_ss memory_ss lead_ss lead_ff]
+  dict for {name pins} $::memory_pins {
+    set inst [$::block findInst $name]
+    set registers [launching_clock_pins $inst]
+    foreach corner {slow fast} {
+      set sum 0.0
+      foreach pin $registers {
+        set sum [expr {$sum + [clock_arrival [get_pins $pin] [scene_of $corner]]}]
+      }
+      set mean($corner) [expr {$sum / [llength $registers]}]
+      set clock_pin [get_pins "$name/[[[lindex $pins 0] getMTerm] getName]"]
+      set memory($corner) [clock_arrival $clock_pin [scene_of $corner]]
+    }
+    puts $out [format "%-40s %9.1f %9.1f %9.1f %9.1f" $name $mean(slow) $memory(slow) \
+      [expr {$mean(slow) - $memory(slow)}] [expr {$mean(fast) - $memory(fast)}]]
+  }
+  close $out
+}
+
+proc cell_area {} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {$area / $::dbu / $::dbu}]
+}
+
+proc report_timing_summary {file title} {
+  with_output_to_variable setup { report_worst_slack -max -digits 1 }
+  with_output_to_variable setup_tns { report_tns -max -digits 1 }
+  with_output_to_variable hold { report_worst_slack -min -digits 1 }
+  with_output_to_variable hold_tns { report_tns -min -digits 1 }
+  set out [open $file a]
+  puts $out "== $title"
+  puts $out "[string trim $setup], [string trim $setup_tns]; [string trim $hold], [string trim $hold_tns]"
+  foreach corner {slow fast} {
+    with_output_to_variable text { report_checks -path_delay min_max -scenes [scene_of $corner] -format end -group_path_count 1 -digits 1 }
+    puts $out "-- $corner"
+    puts $out [string trim $text]
+  }
+  close $out
+}
+
+set timing_report $reports_dir/cts_timing.rpt
+file delete $timing_report
+report_timing_summary $timing_report "after the tree"
+memory_clock_report $reports_dir/cts_memory_clocks.rpt
+
+# slew and load of the data nets, with room for the routed wires
+# scan_en is held at 0 in this mode, and repair passes constant nets by, so its tree is
+# repaired with the case value lifted.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# repair setup, then hold
+# Hold is repaired with scan_en free, so the shift paths of the chains are padded too.
+repair_timing -setup -setup_margin 0
+report_timing_summary $timing_report "after setup repair"
+
+# late clocks where a port budget binds
+# The fragment ready is decided from the beat on the port within the cycle, and its
+# registers can still miss setup after repair. Each register left failing whose own
+# launches have over 100 ps to spare takes its clock through one more buffer, about
+# 20 ps, twice at most, which keeps it within the skew allowed to registers on port paths.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc worst_slack_in {text} {
+  set worst 1e9
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+set late_registers {}
+set late_index 0
+for {set round 0} {$round < 2} {incr round} {
+  with_output_to_variable failing { report_checks -path_delay max -scenes $slow_scene -slack_max 0 -format end -group_path_count 20 -digits 1 }
+  set delayed 0
+  foreach line [split $failing \n] {
+    if {![regexp {^(\S+)/D \(} $line -> register]} continue
+    with_output_to_variable outgoing { report_checks -path_delay max -scenes $slow_scene -from [get_cells [escaped $register]] -format end -group_path_count 1 -digits 1 }
+    if {[worst_slack_in $outgoing] < 100.0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [escaped $register]/CLK] \
+      -buffer_name late_clock_$late_index -net_name late_clock_net_$late_index
+    lappend late_registers $register
+    incr late_index
+    incr delayed
+  }
+  if {$delayed == 0} break
+  flow_legalize
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+}
+set out [open $timing_report a]
+puts $out "late clocks: [lsort -unique $late_registers]"
+close $out
+report_timing_summary $timing_report "after late clocks"
+
+set inst_names_before {}
+foreach inst [$block getInsts] {
+  dict set inst_names_before [$inst getName] 1
+}
+# The memory inputs are held to 10 ps at the fast corner, as the frozen tree of the second
+# stepping needs, so their clock pins carry 5 ps more hold uncertainty while hold is repaired.
+set memory_clock_pin_names {}
+dict for {name pins} $memory_pins {
+  foreach pin_iterm $pins {
+    lappend memory_clock_pin_names "$name/[[$pin_iterm getMTerm] getName]"
+  }
+}
+set_clock_uncertainty -hold 10 [get_pins $memory_clock_pin_names]
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_clock_uncertainty -hold 5 [get_pins $memory_clock_pin_names]
+set hold_cells 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $inst_names_before [$inst getName]]} {
+    incr hold_cells
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+flow_legalize
+check_placement -verbose
+estimate_parasitics -placement
+report_timing_summary $timing_report "after hold repair and legalization"
+
+# reports
+set out [open $timing_report a]
+puts $out "hold cells $hold_cells, [format %.1f $hold_area] um2 of [format %.1f [cell_area]] um2 of cells"
+close $out
+memory_clock_report $reports_dir/cts_memory_clocks.rpt
+report_clock_skew -digits 1 > $reports_dir/cts_skew.rpt
+report_clock_latency -digits 1 >> $reports_dir/cts_skew.rpt
+report_checks -path_delay max -scene $slow_scene -group_path_count 5 -format end -digits 1 >> $timing_report
+report_checks -path_delay min -scene $fast_scene -group_path_count 5 -format end -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $timing_report
+puts [exec cat $timing_report]
+puts [exec cat $reports_dir/cts_memory_clocks.rpt]
+puts [exec cat $reports_dir/cts_skew.rpt]
+
+write_db $results_dir/6_cts.odb
+write_def $results_dir/6_cts.def

@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+file mkdir $reports_dir
+
+read_db [flow_setting ROUTE_INPUT $results_dir/6_cts.odb]
+set block [ord::get_db_block]
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+set_dont_use $dont_use_cells
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# routing capacity
+# The memories obstruct M1 to M4, so over the bank field M6 is the only horizontal layer
+# left to the signals. The stock 25% reserve is kept on the layers that reach cell pins,
+# while M6 and M7, which carry only through traffic, keep 10%.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
+
+# repair on global routes
+# scan_en is held at 0 in this mode and would be passed by, so it is freed for the repairs
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin 0
+
+# memory inputs are held to 10 ps, as in the clock tree stage
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend memory_clock_pins [$iterm getName]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold 10 [get_pins $memory_clock_pins]
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_clock_uncertainty -hold 5 [get_pins $memory_clock_pins]
+flow_legalize
+check_placement -verbose
+global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set timing_report $reports_dir/route_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -min -digits 1 >> $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 1 >> $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 1 >> $timing_report
+
+# antennas
+# The kit's technology LEF states no antenna rules, so this finds nothing unless they are added.
+set antenna_nets [check_antennas -report_file $reports_dir/route_antennas.rpt]
+puts "nets with antenna violations after global route: $antenna_nets"
+
+detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
+write_db $results_dir/7_route.odb
+write_def $results_dir/7_route.def
+
+# timing on extracted wires; written after the database, since extraction drops the router's patches
+flow_extract $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1 >> $timing_report
+report_tns -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -min -digits 1 >> $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1 >> $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1 >> $timing_report
+report_clock_skew -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $timing_report
+puts [exec cat $timing_report]
