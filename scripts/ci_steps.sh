@@ -41,11 +41,16 @@ mkdir -p build/ci
 
 step "reference model self-test" python3 tests/gen/test_ref.py
 step "scenarios match their generator" cases_current
-step "sign-off lock, design, bench" signoff_verdict build/ci/bench.log signoff/idrija_cpr.toml --only lock,design,bench --out build/signoff/ci_bench -j "$threads"
-step "flow to global placement" make place THREADS="$threads"
-step "floorplan and scan check" make check-floorplan
-step "equivalence of the placed netlist" make equiv EQUIV_NETLIST=build/pnr/4_place.v
-step "early sign-off on the placed design" signoff_verdict build/ci/early.log signoff/idrija_cpr.toml --early build/pnr/4_place.def -j "$threads"
+floorplan_check() {
+  PLACED_DEF=build/pnr/5_stitch.def SCAN_DEF=build/pnr/2_scan.def RESULTS_DIR=build/pnr \
+    openroad -no_init -exit scripts/check_floorplan.tcl
+}
+
+step "sign-off lock, design, bench, mutants, coverage" signoff_verdict build/ci/bench.log signoff/idrija_cpr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j "$threads"
+step "flow to global placement and scan stitching" make stitch THREADS="$threads"
+step "floorplan and scan check" floorplan_check
+step "equivalence of the placed netlist" make equiv EQUIV_NETLIST=build/pnr/5_stitch.v
+step "early sign-off on the placed design" signoff_verdict build/ci/early.log signoff/idrija_cpr.toml --early build/pnr/5_stitch.def -j "$threads"
 
 echo
 for name in "${failures[@]}"; do

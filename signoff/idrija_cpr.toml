@@ -41,3 +41,34 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# register transfer between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q", "u_cfg_rx.ack_q"]
+reason = "request and acknowledge of the four-phase register transfer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_set"]
+reason = "the held register set is loaded only while the request is low and holds until the acknowledge returns; the gpu side takes it on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["gpu_rst_n"]
+to = ["u_gpu_rst_sync.async_stage"]
+modes = ["func"]
+reason = "asserted asynchronously into the reset synchronizer, released after two gpu_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst_sync.async_stage"]
+modes = ["func"]
+reason = "asserted asynchronously into the reset synchronizer, released after two cfg_clk edges"
+
+# quad origins are aligned down to the footprint, which is at least two pixels wide and high
+[[allow]]
+what = "unread_input"
+names = ["frag_x[0]", "frag_x[6]", "frag_y[0]", "frag_y[6]"]
+reason = "bit 0 of each lane's quad origin never matters, since a quad covers at least 2 x 2 fine pixels and its origin is aligned down to that size"
