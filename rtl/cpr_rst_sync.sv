@@ -8,7 +8,7 @@ module cpr_rst_sync (
 
   logic [1:0] async_stage;
   logic [1:0] core_stage;
-  logic       live_stage;
+  logic [1:0] live_stage;
 
   // asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -25,14 +25,14 @@ module cpr_rst_sync (
     core_stage <= {core_stage[0], async_stage[1]};
   end
 
-  // The port masks take their own copy of the last stage, because
+  // The port masks take their own copy of the plain stages, because
   // rst_core_n drives every register of the domain through a deep tree.
   always_ff @(posedge clk) begin
-    live_stage <= core_stage[0];
+    live_stage <= {live_stage[0], async_stage[1]};
   end
 
   // masks drop at once on assertion and rise with the core reset's release
-  assign live = test_mode ? rst_n : async_stage[1] & live_stage;
+  assign live = test_mode ? rst_n : async_stage[1] & live_stage[1];
   assign rst_core_n = test_mode ? rst_n : core_stage[1];
 
 endmodule

@@ -15,7 +15,7 @@ set target_macros {fakeregfile_128x64 16 fakeram7_256x32 2}
 set macro_orients {R0 MY}
 set async_flop_count 4
 set chain_limit 700
-set synchronizer_first_stages {*u_req_sync.meta* *u_ack_sync.meta* *u_gpu_rst_sync.core_stage?0?* *u_cfg_rst_sync.core_stage?0?*}
+set synchronizer_first_stages {*u_req_sync.meta* *u_ack_sync.meta* *_rst_sync.core_stage?0?* *_rst_sync.live_stage?0?*}
 set pin_edges {
   frag_* west
   store_* east
