@@ -317,6 +317,45 @@ proc worst_slack_in {text} {
   return $worst
 }
 
+# A late clock must keep its register within the port skew rule (5% of the period or 30 ps,
+# whichever is more, from the mean arrival of the tree's registers) at both corners, so a buffer
+# that takes it further than 10 ps inside that rule is taken out again.
+set gpu_period [get_property [get_clocks gpu_clk] period]
+set late_clock_limit [expr {max(0.05 * $gpu_period, 30.0) - 10.0}]
+
+proc mean_register_arrival {corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock gpu_clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc remove_late_clock {buffer_name} {
+  set buffer [$::block findInst $buffer_name]
+  set feed [[$buffer findITerm A] getNet]
+  set late_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$late_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $late_net
+}
+
+set mean_arrival [dict create]
+foreach corner [list $slow_scene $fast_scene] {
+  dict set mean_arrival $corner [mean_register_arrival $corner]
+}
+set late_refused {}
+
 set late_registers {}
 set late_index 0
 for {set round 0} {$round < 2} {incr round} {
@@ -326,8 +365,22 @@ for {set round 0} {$round < 2} {incr round} {
     if {![regexp {^(\S+)/D \(} $line -> register]} continue
     with_output_to_variable outgoing { report_checks -path_delay max -scenes $slow_scene -from [get_cells [escaped $register]] -format end -group_path_count 1 -digits 1 }
     if {[worst_slack_in $outgoing] < 100.0} continue
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [escaped $register]/CLK] \
+    set clock_pin [get_pins [escaped $register]/CLK]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin \
       -buffer_name late_clock_$late_index -net_name late_clock_net_$late_index
+    estimate_parasitics -placement
+    set offset 0.0
+    dict for {corner mean} $mean_arrival {
+      set offset [expr {max($offset, abs([clock_arrival $clock_pin $corner] - $mean))}]
+    }
+    if {$offset > $late_clock_limit} {
+      # the buffer's name has a number appended, so it is found as the driver of the clock pin
+      set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+      remove_late_clock [get_full_name [$driver instance]]
+      lappend late_refused "$register ([format %.1f $offset] ps)"
+      incr late_index
+      continue
+    }
     lappend late_registers $register
     incr late_index
     incr delayed
@@ -339,6 +392,7 @@ for {set round 0} {$round < 2} {incr round} {
 }
 set out [open $timing_report a]
 puts $out "late clocks: [lsort -unique $late_registers]"
+puts $out "late clocks refused, over [format %.1f $late_clock_limit] ps from the mean: [lsort -unique $late_refused]"
 close $out
 report_timing_summary $timing_report "after late clocks"
 

@@ -104,12 +104,44 @@ set bank_height [expr {double([[$db findMaster $bank_master] getHeight]) / $dbu}
 set rate_width [expr {double([[$db findMaster $rate_master] getWidth]) / $dbu}]
 set rate_height [expr {double([[$db findMaster $rate_master] getHeight]) / $dbu}]
 
+# pin edges against the M5 tracks
+# The banks' M4 supply pins stop 48 nm inside the pin edge. Where the nearest M5 track lies
+# just inside that edge, the pin vias' M4 pads come 17 nm from the supply pins and the router
+# cannot clear the column. Each column therefore steps west by whole sites until an M5 track
+# lies 2 to 20 nm outside its pin edge.
+set m5_tracks [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+
+proc pin_edge_clear {x orient} {
+  set edge [dbu [expr {$orient eq "MY" ? $x + $::bank_width : $x}]]
+  set outward [expr {$orient eq "MY" ? 1 : -1}]
+  set track [expr {[lindex $::m5_tracks 0] + $::m5_pitch * (($edge - [lindex $::m5_tracks 0]) / $::m5_pitch)}]
+  foreach candidate [list [expr {$track - $::m5_pitch}] $track [expr {$track + $::m5_pitch}]] {
+    set distance [expr {($candidate - $edge) * $outward}]
+    if {$distance >= [dbu 0.002] && $distance <= [dbu 0.020]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc column_at {x orient} {
+  set x [snap_down $x $::core_llx $::site_width]
+  for {set step 0} {$step < 16} {incr step} {
+    if {[pin_edge_clear $x $orient]} {
+      return $x
+    }
+    set x [expr {$x - $::site_width}]
+  }
+  error "no site within 16 steps gives a clear pin edge for a column at [um $x] um"
+}
+
 # bank field columns, counted from the store strip westwards
-set column_x(3) [snap_down [expr {$core_urx - $store_strip - $bank_width}] $core_llx $site_width]
-set column_x(2) [snap_down [expr {$column_x(3) - $bank_channel - $bank_width}] $core_llx $site_width]
-set column_x(1) [snap_down [expr {$column_x(2) - $bank_back_gap - $bank_width}] $core_llx $site_width]
-set column_x(0) [snap_down [expr {$column_x(1) - $bank_channel - $bank_width}] $core_llx $site_width]
 set column_orient {0 MY 1 R0 2 MY 3 R0}
+set column_x(3) [column_at [expr {$core_urx - $store_strip - $bank_width}] R0]
+set column_x(2) [column_at [expr {$column_x(3) - $bank_channel - $bank_width}] MY]
+set column_x(1) [column_at [expr {$column_x(2) - $bank_back_gap - $bank_width}] R0]
+set column_x(0) [column_at [expr {$column_x(1) - $bank_channel - $bank_width}] MY]
 
 set field_height [expr {3 * $bank_pitch + $bank_height}]
 set field_y [snap_down [expr {$keepout_lly - $field_keepout_gap - $field_height}] $core_lly $macro_step_y]

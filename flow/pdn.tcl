@@ -17,7 +17,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the bank field draws most of the current, so its vertical straps are twice as dense
+# the bank field draws most of the current, so its vertical straps are twice as dense,
+# and M8 is at that density everywhere
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set field_x [$core xMax]
@@ -44,8 +45,9 @@ vertical_straps M5 0.12 0.072 5.4 [expr {$field_offset + 1.08}] $core_width
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 vertical_straps M7 0.544 0.128 21.6 5.4 $field_offset
 vertical_straps M7 0.544 0.128 10.8 [expr {$field_offset + 2.7}] $core_width
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
+vertical_straps M9 1.6 1.0 21.6 5.4 $field_offset
+vertical_straps M9 1.6 1.0 10.8 [expr {$field_offset + 2.7}] $core_width
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -433,9 +433,9 @@ proc driven_by_port {net port} {
       return 0
     }
     set master_name [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master_name]} {
+    if {[regexp {^(CK)?INV} $master_name]} {
       incr inversions
-    } elseif {![string match BUF* $master_name]} {
+    } elseif {![regexp {^(CK)?BUF|^HB} $master_name]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -529,7 +529,7 @@ proc scan_reach {net port} {
       set master_name [[$inst getMaster] getName]
       if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      } elseif {[regexp {^(CK)?(BUF|INV)|^HB} $master_name]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend pending [$output getNet]
