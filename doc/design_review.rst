@@ -76,7 +76,8 @@ same way.
      - serious
      - The early arrival of the memory clocks is sized for at least 10 ps of hold slack at FF in revision A
        (about 43 ps at SS) and checked in revision A's runs.
-     - clock tree run, hold at the memory inputs at FF (not yet run)
+     - run R1 (hold at the memory inputs at FF at least 13.95 ps, but five memory clocks short of their early
+       arrival), and the ECO estimate of make signoff
    * - 9
      - Each of the 1,024 slot color bits drives 32 bank lanes (25 to 40 fF), which one RVT BUFx4 does in 91 to
        112 ps at SS. That passes 150 ps and fails 100 ps, so revision B would need about 1,280 slew fixes
@@ -85,7 +86,7 @@ same way.
      - C5 selects by bank group of four banks, so each slot color bit drives about four loads, and the banks
        of a group stand in one column. Revision A keeps ordinary repair margins, and each of its runs counts
        the nets over 100 ps and the hold endpoints under 10 ps at FF.
-     - run P1, and the counts from the clock tree run on (not yet run)
+     - run P1, and the ECO estimate that make signoff runs on every final layout (run C2)
    * - 10
      - A 10 um store strip beside the bank field gets no tap cells, so every cell in it breaks the tap rule.
      - serious
@@ -97,7 +98,7 @@ same way.
        850 fF), not 18.
      - minor
      - The clock plan counts 34 pins and gives both pins of a bank the same early arrival.
-     - clock tree run (not yet run)
+     - run R1 (34 memory clock pins hung on the register tree)
    * - 12
      - (xw 2, y 1) and (xw 4, y 4) share bank 6, so a 4-word x 4-row block that starts on row 1 conflicts.
      - minor
@@ -139,7 +140,7 @@ same way.
      - Two plain flops follow each reset synchronizer, and all synchronous resets, clock-gate overrides and
        output masks come from the second, so the assertion is synchronous and timed. The 8-cycle minimum
        length covers the two extra edges.
-     - reset_cfg, reset_transfer, reset_both, reset paths in sign-off timing (not yet run)
+     - reset_cfg, reset_transfer, reset_both, and the reset paths in sign-off timing and crossings (runs R1, C1)
    * - 16
      - Under COMBINE = sum, one half of a tile has 2x2 entries drawn at 1x1 and the other half 1x1 entries
        drawn at 2x2. Every quad resolves to 2x2, but a bound from the record's largest entry charges the
