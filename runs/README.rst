@@ -38,3 +38,43 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - none
      - 18,447 with memories
      - `First placement <p1_first_placement.rst>`_
+   * - R1
+     - 23731e5 (placement cap 80% from a scratch run)
+     - GDS, whole sign-off
+     - +8.7 (sign-off)
+     - 0
+     - +3.1 at FF
+     - 9 tracks (global route)
+     - 2,186 router, 7 rules in drc
+     - 13,728 (cells)
+     - `First clock tree and route <r1_first_route.rst>`_
+   * - C1
+     - ace3ae0
+     - GDS, sign-off stopped after drc
+     - -252 (sign-off)
+     - -1,643
+     - met
+     - not read
+     - 2,670 router, 40 in drc
+     - 13,670 (cells)
+     - `First whole sign-off from make signoff <c1_first_signoff.rst>`_
+   * - R2
+     - 5824f69 (work tree before the commit)
+     - GDS, sign-off routing, ir, clocks, electrical
+     - -274 (sign-off)
+     - not read
+     - -2.8 at FF
+     - 105 to 194 tracks
+     - 0 router
+     - not read
+     - `Bank pin edge and the top grid <r2_bank_pin_edge.rst>`_
+   * - C2
+     - 5824f69
+     - GDS, whole sign-off and own checks
+     - -273.9 (sign-off)
+     - -4,821
+     - -2.8 at FF
+     - 194 tracks (global route)
+     - 0 router, 0 in drc
+     - 13,629 (cells)
+     - `Sign-off of the frozen RTL <c2_signoff.rst>`_
