@@ -28,7 +28,7 @@ and transition ECO, has not started.
 | gpu_clk setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -273.9 ps WNS, 156 of 28,147 endpoints (-4.82 ns in all); met at TT (+111 ps) and FF (+237 ps), and in shift | C2 |
 | Hold at SS and FF, 5 ps uncertainty | WNS >= 0 | -2.8 ps at FF (2 scan inputs of bank 8); +24.5 ps at SS, +8.5 ps at TT | C2 |
 | Max transition, data | 150 ps | 1,089 pins over at SS, worst 686 ps | C2 |
-| Clock transition at every clock pin | 60 ps | worst 54.7 ps at SS, 45.9 ps at TT, none over (SS and TT read when this was written; see runs/c2_signoff.rst) | C2, own check |
+| Clock transition at every clock pin | 60 ps | worst 54.7 ps at SS, 45.9 ps at TT, 43.4 ps at FF, in both modes; none of 14,226 pins over | C2, own check |
 | Static IR drop per rail | 3% | 2.35% (16.5 mV) | C2 |
 | Router and DRC markers | none | 0 router markers, 0 DRC markers beyond a stock block's (80 of 396 windows), LVS clean | C2 |
 | Fill of a fully covered 2x2-rate tile | 128 cycles | 128 cycles | bench, workload |
@@ -46,7 +46,7 @@ and transition ECO, has not started.
 The runs are recorded in [runs/README.rst](runs/README.rst). The bench, mutant and coverage
 figures come from the sign-off command's checks on commit 5824f69.
 
-`make signoff` on commit 5824f69 took 4 minutes for the flow and 37 minutes for the sign-off command, which ended with SIGNOFF FAIL (26 checks passed; slack, electrical and record failed, all listed in `signoff/pending`). The project's own checks that followed passed: the floorplan and scan check on the final layout, the scan shift through all 20 chains, the four-state reset check, and the SLVT share (0.7%), hold-buffer area (1.86%) and outline.
+`make signoff` on commit 5824f69 took 4 minutes for the flow and 37 minutes for the sign-off command, which ended with SIGNOFF FAIL (26 checks passed; slack, electrical and record failed, all listed in `signoff/pending`). The project's own checks that followed passed: the floorplan and scan check on the final layout, the scan shift through all 20 chains, the four-state reset check, the SLVT share (0.7%), hold-buffer area (1.86%) and outline, and the clock slew at every clock pin in all three corners and both modes. The ECO estimate for revision B, on placement estimates, counts 883 data nets over 100 ps at SS and 1,837 hold endpoints under 10 ps at FF. The steps ended with `signoff: 6 passed, 1 failed`.
 
 ## Building and testing
 
