@@ -95,3 +95,8 @@ max = 128
 [[goal]]
 figure = "bench_drain_cycles"
 max = 256
+
+# outline from the 46% start utilization, at most
+[[goal]]
+figure = "die_area_um2"
+max = 37820
