@@ -3,10 +3,12 @@ Idrija-CPR design review
 
 The architecture was checked against the requirements before design work by working concrete cases through
 it, covering normal traffic, limits, mode changes, resets and the budgets. Each row below gives a case that
-failed, its severity, the change that fixed it and the test scenario (tests/cases/NAME.scn) or run (runs/) that
-covers it. A second set of cases, checked against the same architecture later, follows the first, and a third
-set comes from the protocol models' counterexamples. Later work that changes the architecture is checked the
-same way.
+failed, its severity, the change that fixed it and the test scenario (tests/cases/NAME.scn), run (runs/) or
+section of the specification that covers it. A second set of cases, checked against the same architecture
+later, follows the first, and a third set comes from the protocol models' counterexamples. Later work that
+changes the architecture is checked the same way. The change from 32-bit slot colors to 3-bit color indices,
+made after the first routed runs, was checked against the requirements and the measured runs, and its cases
+form the last table.
 
 .. list-table:: Architecture cases
    :header-rows: 1
@@ -31,8 +33,8 @@ same way.
        eight crossbar colors, 25 to 31 slots are no faster, and a lone 4x4 beat lands 12 cycles after
        acceptance.
      - serious
-     - SLOTS stays 32, where the tile fills in 128 cycles. The planned size is corrected to about 73,500
-       cells instead, and both values are synthesized once to record the difference.
+     - SLOTS stays 32, where the tile fills in 128 cycles. The planned size is corrected from synthesis
+       instead, and both values are synthesized once to record the difference.
      - workload (fill_cycles), run S1 (synthesis at 32 and 24 slots)
    * - 3
      - Slots 0 and 9 request different words of bank 5. Slot 0 wins, but the stalled C4 keeps its state, so
@@ -83,9 +85,9 @@ same way.
        112 ps at SS. That passes 150 ps and fails 100 ps, so revision B would need about 1,280 slew fixes
        before any hold fix.
      - serious
-     - C5 selects by bank group of four banks, so each slot color bit drives about four loads, and the banks
-       of a group stand in one column. Revision A keeps ordinary repair margins, and each of its runs counts
-       the nets over 100 ps and the hold endpoints under 10 ps at FF.
+     - No slot carries a color. The bank lanes take their colors from four C5 copies of the eight colors, one
+       per bank column, with eight loads each (case 22). Each revision A run counts the nets over 100 ps and
+       the hold endpoints under 10 ps at FF.
      - run P1, and the ECO estimate that make signoff runs on every final layout (run C2)
    * - 10
      - A 10 um store strip beside the bank field gets no tap cells, so every cell in it breaks the tap rule.
@@ -195,3 +197,45 @@ same way.
      - When the synchronized req falls while a captured, changed set waits, the gpu side drops the set, raises
        no ack and waits for the next request. The cfg side repeats the transfer after its reset.
      - reset_cfg, protocol model (make model)
+
+.. list-table:: Cases from the color path change
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Replacing the slot colors by indices leaves the C4 to C5 setup miss in place. The routed worst paths
+       end at a bank's word address, not at a color (-274 ps from pending[29] to c5_addr[77] in run C2,
+       -252 ps from pending[17] to c5_addr[23] in run C1). They run through pending, blocked (31 inputs),
+       first, beaten (31 inputs), win and a 32-way selection per bank.
+     - serious
+     - A bank's write enable and word address come from first, the oldest pending slot on the bank, whose
+       word is the winning word. C4 registers, for each slot and pixel parity, the color index and valid bit
+       of the youngest valid slot on the same word, so the lane index and pixel enable follow from first as
+       well. This equals the result from win because the slots of one word always retire together. The done
+       mask still retires the slots in win.
+     - run C3 (C4 to C5 worst paths before and after the change), conflicts and overdraw (joins and
+       replays)
+   * - 22
+     - The four banks of a column stand 34.56 um apart, so a color copy that drives the column's eight lanes
+       carries at least 18 fF of wire and 4 fF of pins, or 31 fF when it sits beside the merge. One RVT
+       BUFx4 at SS ends near 100 ps there, and about 512 such nets would fall to revision B, whose limit is
+       about 1,350 instances at 45,000 cells. Four copies of the 256 color bits leaving the centre would
+       also cross column 0 with 768 bits or more.
+     - serious
+     - The copies are registered at mid-column in the bank channels, with the C4 to C5 cycle as their
+       transport, so about 256 color bits cross the field. The copy nets to the lane selectors are built to
+       100 ps of transition in revision A, to keep them out of revision B's ECO.
+     - run C3 (transition at SS and length of the color copy nets)
+   * - 23
+     - 4096 / 24 is not whole, so a 171-cycle fill at 24 slots needs slot cycles that hold pieces of two
+       beats. There an index (lane, coarse pixel) names one color for two quads.
+     - minor
+     - The index names a color of the slot cycle's beat, and a 24-slot build holds one beat per slot cycle,
+       so it does not reach the 171-cycle fill. The design point stays 32 slots, where a slot cycle holds
+       one beat.
+     - Idrija-CPR specification, section "Slot stream and split beats"

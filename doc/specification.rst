@@ -8,9 +8,9 @@ RGBA8 pixels held in 16 banks of tile memory. When the export ends the tile, the
 beats of 16 pixels and leaves every word of the tile memory at the clear color for the next tile.
 
 The datapath runs on gpu_clk at 1.0 GHz and a small register file runs on cfg_clk at 100 MHz. The block is
-implemented flat in ASAP7 as one level, idrija_cpr, with about 73,500 standard cells and 18 SRAM macros. The
-ports, registers and the exact resolution rules are given in the Idrija-CPR interface specification, and the
-notes for the GPU top level in the Idrija-CPR integration notes.
+implemented flat in ASAP7 as one level, idrija_cpr, with 54,613 standard cells from synthesis (run S2) and 18
+SRAM macros. The ports, registers and the exact resolution rules are given in the Idrija-CPR interface
+specification, and the notes for the GPU top level in the Idrija-CPR integration notes.
 
 Function
 --------
@@ -82,21 +82,25 @@ piece is in C2 after A+2.
        32 slots is split into pieces over several cycles, in order.
    * - C3
      - cpr_xbar
-     - Broadcast crossbar. Each of the 32 fine-pixel slots takes one of the beat's 8 coarse colors.
+     - Each of the 32 fine-pixel slots holds its position and a 3-bit color index (lane, coarse pixel). The
+       beat's eight coarse colors (256 bits) are registered once beside the slots.
    * - C4
-     - cpr_merge
-     - Bank, address, pixel parity and youngest-of-pixel flag per slot, same-bank and other-word bits per
-       slot pair, all decoded from C3 and registered. Conflict check, winner per bank, word join, pending
-       mask.
+     - cpr_merge, cpr_xbar
+     - Bank, address, pixel parity and youngest-of-pixel flag per slot, same-bank and other-word bits per slot
+       pair, and per slot and pixel parity the color index and valid bit of the youngest slot on the same word,
+       all decoded from C3 and registered. Conflict check, winner per bank, word join, pending mask. The colors
+       are registered again in cpr_xbar.
    * - C5
-     - cpr_merge
-     - Per bank, two 32-bit pixel lanes selected by bank group, two pixel enables and a 7-bit word address,
-       registered near the merge.
+     - cpr_merge, cpr_xbar
+     - Per bank a write enable, a 7-bit word address, two pixel enables and two 3-bit lane indices,
+       registered near the merge. Four copies of the eight colors, one per bank column, registered at
+       mid-column in the bank channels. C4 to C5 is the colors' transport cycle.
    * - C6
      - cpr_bank (x16)
-     - Write register beside each memory, which also takes the drain's clear writes, and mask expansion from
-       2 pixel enables to 64 mask bits. C5 to C6 is the single transport cycle to the farthest bank, about
-       125 um.
+     - Write register beside each memory, which also takes the drain's clear writes. Each of the bank's two
+       lanes takes its 32-bit color from its column's copy by its lane index (8:1). Mask expansion from 2
+       pixel enables to 64 mask bits. C5 to C6 is the single transport cycle from the merge to the farthest
+       bank, about 125 um.
    * - C7
      - cpr_sram_tile
      - Memory write edge.
@@ -110,30 +114,80 @@ The decoding is done in the C3 to C4 cycle, so that the conflict check and the s
 cycle. C4 registers, for each slot, its bank, word address and pixel parity (x[0]) and a flag that marks the
 youngest valid slot of its pixel, and, for each pair of slots, a same-bank bit and a same-bank-other-word bit.
 The stall is then the OR over all pairs of the other-word bit with both slots pending, and does not wait for
-the winners. The flag can be found before arbitration because the slots of one word always win together. C4
-keeps the done mask as its complement, the pending mask, which is written at every edge outside the stall gate.
-It is loaded from the C3 slot valids when C4 loads and loses the winners at every stalled edge.
-
-C5 selects the two pixel lanes of each bank in two steps. The color of each winning slot that is the youngest of
-its pixel is first gated into its bank group (banks 4g to 4g+3) by bank bits [3:2], and each group's eight lanes
-are then picked by bank bits [1:0] and the pixel parity. Each slot color bit therefore drives about four loads
-rather than 32 bank lanes, and the floorplan keeps the four banks of a group in one column.
+the winners. The flag can be found before arbitration because the slots of one word always win together.
+Because the flag is unique per pixel, C4 also registers, for each slot and each pixel parity, the color index
+and a valid bit of the flagged slot on the same word with that parity. C4 keeps the done mask as its
+complement, the pending mask, which is written at every edge outside the stall gate. It is loaded from the C3
+slot valids when C4 loads and loses the winners at every stalled edge.
 
 Stages C0 to C4 are clocked through cpr_icg clock gates. Each gate is enabled when its stage advances or when
 the domain's synchronous reset is asserted, so a reset reaches a stalled stage. The skid entries are written
 on the handshake outside the stall gate, because the registered frag_ready can already be high in the cycle
 in which the stall is found, and a beat accepted at the next edge must be kept. Registers that load only on an
-event have gates of their own, also enabled in reset: each skid entry on its write, the data, address and
-pixel enables of C5 while C4 is valid, the write register of each bank on a pipeline or clear write, the read
-register of each bank in the cycle after a read, and each entry of the store output buffer. Every gate takes
-scan_en as its test enable. The pending mask, the C5 write enables and the store marker are written at every
-edge.
+event have gates of their own, also enabled in reset: each skid entry on its write, the address, pixel
+enables, lane indices and color copies of C5 while C4 is valid, the write register of each bank on a pipeline
+or clear write, the read register of each bank in the cycle after a read, and each entry of the store output
+buffer. Every gate takes scan_en as its test enable. The pending mask, the C5 write enables and the store
+marker are written at every edge.
 
 An accepted beat goes straight into the C0 register when the skid is empty and C0 loads at that edge.
 Otherwise it is written to the tail of the skid. C0 loads from the skid head before it takes a beat from the
 port, so beats keep their order. The stall, the hold of k-1 cycles and the store interlock below keep the
 skid from overflowing. frag_ready also falls when C0 and the skid would hold more than two beats after the
 edge. This term is a guard, and the pipeline model, which leaves it out, shows that the skid never overflows.
+
+Merge outputs and color path
+----------------------------
+
+The broadcast crossbar carries the eight coarse colors of a beat (256 bits) once beside the slots, and a slot
+carries only its color index, lane * 4 + coarse pixel. cpr_xbar registers the colors at C3 and C4 in the
+centre, in step with the slot registers. The colors need no logic between C4 and C5, so that cycle is their
+transport into the bank field. C5 holds four copies, one for each bank column (column k holds banks 4k to
+4k+3), and each copy is registered at mid-column in its column's bank channel and drives only the eight bank
+lanes of that column. Each bit of the C4 register drives one net to its four copies, so about 256 color bits
+cross the field, and each net from a copy runs about half a column. The copy nets are the longest of the
+crossbar, and they are built to revision B's transition limit already in revision A (see Sizes and margins).
+
+The C5 outputs of each bank are taken from first, the oldest pending slot on the bank, and not from the
+winners. The write enable is set when the bank has a pending slot, and the word address is first's address,
+because first's word is the winning word. For each pixel parity, the pixel enable and the lane index are the
+valid bit and color index that C4 holds for first and that parity. This gives the same write as a selection
+over the winners, because the slots of one word always retire together, so the youngest valid slot of each
+pixel on first's word is still pending and wins. The path from the pending mask to C5 therefore runs through
+blocked, first and one 32-way selection per bank. The beaten and win terms feed only the pending mask, which
+still removes the slots in win at every stalled edge.
+
+In C6 each of a bank's two lanes takes its 32-bit color from its column's copy by its lane index, an 8:1
+selection beside the memory, into the bank's write register. A clear write of the drain or the clear pass
+loads the applied CLEAR into both lanes instead. The two pixel enables are expanded into the 64-bit write mask.
+
+.. list-table:: C5 registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Source
+     - Placement
+   * - Write enable
+     - 16, one per bank
+     - any pending slot on the bank
+     - near the merge
+   * - Word address
+     - 16 x 7
+     - address of first
+     - near the merge
+   * - Pixel enable
+     - 32, two per bank
+     - valid bit held for first and the parity
+     - near the merge
+   * - Lane index
+     - 32 x 3
+     - color index held for first and the parity
+     - near the merge
+   * - Color copy
+     - 4 x 256
+     - C4 colors in cpr_xbar
+     - mid-column in the bank channel of its column
 
 Slot stream and split beats
 ---------------------------
@@ -186,11 +240,16 @@ A slot cycle therefore holds pieces of at most two quads, both from one beat.
 
 SLOTS is a parameter of the fragment input, expander, crossbar and merge, and the design point is 32. A fully
 covered 2x2-rate tile has 4096 fine pixels, 128 beats of two quads and 32 slots each, so it fills in 128 cycles
-when the beats are conflict-free, which the bank mapping guarantees for two quads side by side or stacked. A
-slot cycle holds one beat, so with fewer slots each of these beats takes at least two slot cycles and the tile
-fills in 256 cycles or more. At 24 slots a beat of two 4x4 quads also takes six pieces, and its last piece
-lands 12 cycles after acceptance, which breaks the ten-cycle bound below. SLOTS therefore stays 32. The block
-was synthesized once at 24 slots to record the size difference (run S1): 58,635 cells against 73,464 at 32.
+when the beats are conflict-free, which the bank mapping guarantees for two quads side by side or stacked.
+
+A color index names one of the eight colors of the slot cycle's beat, so a slot cycle holds pieces of one beat
+only, whatever SLOTS is. With fewer slots each beat of that tile takes at least two slot cycles, and the tile
+fills in 256 cycles or more. A 24-slot build therefore does not reach the 171-cycle fill that serpentine quad
+order would give, because that figure needs slot cycles that hold pieces of two beats, in which an index
+(lane, coarse pixel) would name one color for two quads. At 24 slots a beat of two 4x4 quads also takes six
+pieces, and its last piece lands 12 cycles after acceptance, which breaks the ten-cycle bound below. SLOTS
+therefore stays 32, where a slot cycle holds one beat. The block was synthesized once at 24 slots to record
+the size difference (run S1, with 32-bit slot colors), 58,635 cells against 73,464 at 32.
 
 The ten-cycle bound
 -------------------
@@ -458,12 +517,14 @@ Modes and scan
      - 1
      - both 10 ns
 
-Every flop except the two asynchronous-reset flops of each cpr_rst_sync is a scan flop. The chains hold one clock
-domain each, so no lockup latches are needed. The chain count follows from the first synthesis: 12,736 gpu_clk flops
-in chains of at most about 700 need 19 chains, so the block has 20, 19 of gpu_clk flops on scan_in[18:0] and
-scan_out[18:0] (670 or 671 flops each) and one of 114 cfg_clk flops on bit 19. They are stitched by location after
-the first global placement, and a load takes about 6.7 us at 100 MHz. cpr_icg wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which opens every gate
-during shift. In the RTL the scan ports exist and scan_out is tied low.
+Every flop except the two asynchronous-reset flops of each cpr_rst_sync is a scan flop. The chains hold one
+clock domain each, so no lockup latches are needed. The chain count was set from the first synthesis, whose
+12,736 gpu_clk flops (run S1) needed 19 chains of at most about 700. The block has 20 chains, 19 of gpu_clk
+flops on scan_in[18:0] and scan_out[18:0] and one of the 114 cfg_clk flops on bit 19. With the color index
+there are 11,618 gpu_clk scan flops (run S2), 611 or 612 a chain, and the ports stay as they are. The chains are
+stitched by location after the first global placement, and a load takes at most about 7 us at 100 MHz. cpr_icg
+wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which opens every gate during shift. In the RTL the
+scan ports exist and scan_out is tied low.
 
 Floorplan
 ---------
@@ -472,7 +533,8 @@ The outline comes from a starting utilization of 46%, counting standard cells at
 and the macros over the core area. The macros take 16 x 8.36 x 33.6 + 2 x 8.36 x 42.0 = 4,494 + 702 =
 5,197 um2. The core is taller than wide, height/width 1.20, because the east edge carries 515 pins and four
 stacked banks below the keep-out. The figures below are measured in runs S1 and P1, and the core's sides are
-snapped to the site width and the row height.
+snapped to the site width and the row height. Both runs were made with 32-bit slot colors, before the color
+index, so the outline rests on that larger netlist.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -495,14 +557,15 @@ snapped to the site width and the row height.
 
 The floorplan follows the data flow from west to east.
 
-- Fragment input, skid and rate lookup sit along the west edge, and the expander, crossbar and merge in the
-  centre. The centre's density is capped at about 60% so that the buffers of later hold and slew fixes fit
-  there.
+- Fragment input, skid and rate lookup sit along the west edge, and the expander, the C3 and C4 registers of
+  the crossbar and the merge in the centre. The centre's density is capped at about 60% so that the buffers of
+  later hold and slew fixes fit there.
 - Tile memory fills the east half as two double columns. Each double column is two columns of four banks
   facing a shared logic channel of 15.12 um, with the west column in MY (pins east) and the east column in R0
-  (pins west). Column g from the west holds bank group g, banks 4g to 4g+3. The write registers, read
-  registers and hold cells sit in the channels. A double column is 2 x 8.36 + 15.12 = 31.84 um wide, and the
-  two stand back to back with a blocked gap of 1.08 um. The field is four banks high at a pitch of 34.56 um,
+  (pins west). Column k from the west holds banks 4k to 4k+3. The write registers with their lane selectors,
+  the read registers and hold cells sit in the channels, and each channel holds the C5 color copies of its two
+  columns at mid-height. A double column is 2 x 8.36 + 15.12 = 31.84 um wide, and the two stand back to back
+  with a blocked gap of 1.08 um. The field is four banks high at a pitch of 34.56 um,
   3 x 34.56 + 33.6 = 137.28 um, and ends at 178.32 um, below the keep-out's lower edge at 182.49 um.
 - A strip of 15.12 um along the east edge holds the store output buffer. The field and the strip take
   2 x 31.84 + 1.08 + 15.12 = 79.9 um of the width.
@@ -548,7 +611,7 @@ Clock tree
 ----------
 
 The gpu_clk tree is built from the north pin for 60 ps of transition at the slow corner, with clock wires
-estimated on M5. It drives the clock pins of 12,854 flops (run S1), many of them behind clock gates, and 34 memory
+estimated on M5. It drives the clock pins of about 11,620 flops (run S2), many of them behind clock gates, and 34 memory
 clock pins, the rclk and wclk of each bank and the clk of each rate memory (about 850 fF). The memory pins hang on
 the register tree rather than on a separate macro tree, and both pins of a bank get the same early arrival.
 
@@ -623,11 +686,11 @@ Sizes and margins
      - 64 records
      - 2 memories x 32 slots of 8 words
    * - Cells
-     - about 73,500
-     - run S1, 73,464 at 32 slots (58,635 at 24)
+     - 54,613 from synthesis, against 40,000 to 50,000 expected
+     - run S2 at 32 slots
    * - Flops
-     - 12,854
-     - run S1, mainly stage registers C0 to C6 with the skid (about 8,700), bank read registers (1,024),
+     - 11,737
+     - run S2, mainly stage registers C0 to C6 with the skid, bank read registers (1,024),
        output buffer (4 x 513), two records and the fill buffer (640)
    * - Port budget inside the cycle
      - 620 ps in, 620 ps out
@@ -635,17 +698,22 @@ Sizes and margins
    * - Setup
      - 970 ps
      - 1000 ps less 30 ps uncertainty, with 5% derate on cells and nets and 10% on the memories
+   * - Color copy net transition
+     - 100 ps at SS
+     - revision B's data limit, met in revision A
    * - ECO limit for revision B
-     - about 2,200 instances
-     - 3% of the final instance count, about 73,500 cells
+     - 1,200 to 1,500 instances
+     - 3% of the final instance count, 40,000 to 50,000 cells expected
 
 Revision B is an ECO on revision A's routed database that tightens data transition from 150 ps to 100 ps and
 hold uncertainty from 5 ps to 10 ps, touching at most 3% of instances. Its expected size is the number of
 nets over 100 ps at SS plus the hold endpoints under 10 ps at FF in revision A, and every revision A run
-reports both. Selected flat, each of the 1,024 slot color bits would feed 32 bank lanes (25 to 40 fF), which
-one RVT BUFx4 drives in 91 to 112 ps at SS, and about 1,280 slew fixes would come before any hold fix. The
-selection by bank group in C5 leaves each bit about four loads, and revision A keeps ordinary repair margins
-rather than revision B's figures.
+reports both. The likeliest nets are the crossbar's longest, from the C5 color copies to the lane selectors.
+The four banks of a column stand 34.56 um apart, so a copy bit that drives the column's eight lanes carries at
+least 18 fF of wire and 4 fF of pins even from mid-column. One RVT BUFx4 at SS then ends near 100 ps
+(estimate), and about 512 of these nets would fall to revision B, whose limit is about 1,350 instances at
+45,000 cells. The color copy nets are therefore built to 100 ps in revision A, and every other net keeps
+ordinary repair margins rather than revision B's figures.
 
 Verification
 ------------
