@@ -1,23 +1,25 @@
 module cpr_bank (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
-  input  logic        in_wen,
-  input  logic [1:0]  in_pen,
-  input  logic [6:0]  in_addr,
-  input  logic [63:0] in_data,
+  input  logic         in_wen,
+  input  logic [1:0]   in_pen,
+  input  logic [6:0]   in_addr,
+  input  logic [5:0]   in_index,
+  input  logic [255:0] in_color,
 
-  input  logic        clr_wen,
-  input  logic [6:0]  clr_addr,
-  input  logic [31:0] clr_data,
+  input  logic         clr_wen,
+  input  logic [6:0]   clr_addr,
+  input  logic [31:0]  clr_data,
 
-  input  logic        rd_en,
-  input  logic [6:0]  rd_addr,
-  output logic [63:0] rd_data
+  input  logic         rd_en,
+  input  logic [6:0]   rd_addr,
+  output logic [63:0]  rd_data
 );
 
   logic        write;
+  logic [63:0] lane_color;
   logic        wen_q;
   logic [1:0]  pen_q;
   logic [6:0]  addr_q;
@@ -27,6 +29,14 @@ module cpr_bank (
   logic        read_q;
   logic        read_gclk;
   logic [63:0] sram_rdata;
+
+  // color of each pixel lane
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [2:0] index;
+
+    assign index = in_index[3*lane +: 3];
+    assign lane_color[32*lane +: 32] = in_color[32*index +: 32];
+  end
 
   // C6 write register
   assign write = in_wen | clr_wen;
@@ -57,7 +67,7 @@ module cpr_bank (
     end else begin
       pen_q <= in_pen;
       addr_q <= in_addr;
-      data_q <= in_data;
+      data_q <= lane_color;
     end
   end
 

@@ -8,16 +8,17 @@ module cpr_merge #(
   input  logic                c3_valid,
   input  logic                c3_store,
   input  logic [SLOTS-1:0]    c3_slot_valid,
-  input  logic [32*SLOTS-1:0] c3_slot_color,
+  input  logic [3*SLOTS-1:0]  c3_slot_sel,
   input  logic [6*SLOTS-1:0]  c3_slot_x,
   input  logic [6*SLOTS-1:0]  c3_slot_y,
 
   output logic                stall,
+  output logic                c4_valid,
   output logic                c5_store,
   output logic [15:0]         c5_wen,
   output logic [31:0]         c5_pen,
   output logic [111:0]        c5_addr,
-  output logic [1023:0]       c5_data
+  output logic [95:0]         c5_index
 );
 
   // pair (older, younger) sits at bit younger*(younger-1)/2 + older
@@ -29,16 +30,17 @@ module cpr_merge #(
   logic [PAIRS-1:0]    same_bank;
   logic [PAIRS-1:0]    other_word;
   logic [SLOTS-1:0]    overwrite_row [SLOTS];
+  logic [SLOTS-1:0]    word_row [SLOTS];
   logic [SLOTS-1:0]    last;
+  logic [SLOTS-1:0]    pixel_valid [2];
+  logic [2:0]          pixel_index [2][SLOTS];
 
   logic                c4_gclk;
-  logic                c4_valid;
   logic                c4_store;
-  logic [32*SLOTS-1:0] c4_color;
   logic [3:0]          c4_bank [SLOTS];
   logic [6:0]          c4_addr [SLOTS];
-  logic [SLOTS-1:0]    c4_parity;
-  logic [SLOTS-1:0]    c4_last;
+  logic [SLOTS-1:0]    c4_pixel_valid [2];
+  logic [2:0]          c4_pixel_index [2][SLOTS];
   logic [PAIRS-1:0]    c4_same_bank;
   logic [PAIRS-1:0]    c4_other_word;
   logic [SLOTS-1:0]    pending;
@@ -50,13 +52,13 @@ module cpr_merge #(
   logic [SLOTS-1:0]    first;
   logic [SLOTS-1:0]    beaten;
   logic [SLOTS-1:0]    win;
-  logic [SLOTS-1:0]    source;
   logic [SLOTS-1:0]    bank_column [16];
+  logic [SLOTS-1:0]    bank_first [16];
 
   logic [15:0]         wen_next;
   logic [31:0]         pen_next;
   logic [111:0]        addr_next;
-  logic [1023:0]       data_next;
+  logic [95:0]         index_next;
   logic                c5_gclk;
 
   // bank decode by the mapping
@@ -84,6 +86,11 @@ module cpr_merge #(
         assign same_bank[PAIR] = bank_match;
         assign other_word[PAIR] = bank_match & ~word_match;
         assign overwrite_row[older][younger] = word_match & parity[older] == parity[younger];
+        assign word_row[older][younger] = word_match;
+        assign word_row[younger][older] = word_match;
+      end else if (older == younger) begin : g_self
+        assign overwrite_row[older][younger] = 1'b0;
+        assign word_row[older][younger] = 1'b1;
       end else begin : g_none
         assign overwrite_row[older][younger] = 1'b0;
       end
@@ -94,6 +101,23 @@ module cpr_merge #(
   // pending one and can be found before the done mask is known
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_last
     assign last[slot] = c3_slot_valid[slot] & ~|(overwrite_row[slot] & c3_slot_valid);
+  end
+
+  // color index of the youngest slot on each pixel of a slot's word
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_pixel
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      logic [SLOTS-1:0] hit;
+
+      assign hit = word_row[slot] & last & (side == 1 ? parity : ~parity);
+      assign pixel_valid[side][slot] = |hit;
+
+      always_comb begin
+        pixel_index[side][slot] = '0;
+        for (int other = 0; other < SLOTS; other++) begin
+          pixel_index[side][slot] = pixel_index[side][slot] | (c3_slot_sel[3*other +: 3] & {3{hit[other]}});
+        end
+      end
+    end
   end
 
   // C4 register
@@ -115,11 +139,10 @@ module cpr_merge #(
   end
 
   always_ff @(posedge c4_gclk) begin
-    c4_color <= c3_slot_color;
     c4_bank <= bank;
     c4_addr <= addr;
-    c4_parity <= parity;
-    c4_last <= last;
+    c4_pixel_valid <= pixel_valid;
+    c4_pixel_index <= pixel_index;
     c4_same_bank <= same_bank;
     c4_other_word <= other_word;
   end
@@ -163,41 +186,26 @@ module cpr_merge #(
 
   assign first = pending & ~blocked;
   assign win = pending & ~beaten;
-  assign source = win & c4_last;
 
-  // word address and pixel enables per bank
+  // write enable, word address and pixel lanes per bank
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_column_bank
     for (genvar b = 0; b < 16; b++) begin : g_bank
       assign bank_column[b][slot] = c4_bank[slot] == b;
     end
   end
 
+  // slots of one word retire together, so the oldest pending slot of a bank holds the winning word
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      wen_next[b] = |(win & bank_column[b]);
-      pen_next[2*b] = |(source & bank_column[b] & ~c4_parity);
-      pen_next[2*b+1] = |(source & bank_column[b] & c4_parity);
+      bank_first[b] = first & bank_column[b];
+      wen_next[b] = |bank_first[b];
+      pen_next[2*b] = |(bank_first[b] & c4_pixel_valid[0]);
+      pen_next[2*b+1] = |(bank_first[b] & c4_pixel_valid[1]);
       addr_next[7*b +: 7] = '0;
+      index_next[6*b +: 6] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        addr_next[7*b +: 7] = addr_next[7*b +: 7] | (c4_addr[slot] & {7{win[slot] & bank_column[b][slot]}});
-      end
-    end
-  end
-
-  // pixel lanes, selected first by bank group so that a slot color drives four loads
-  for (genvar group = 0; group < 4; group++) begin : g_group
-    logic [31:0] group_color [SLOTS];
-
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign group_color[slot] = c4_color[32*slot +: 32] & {32{source[slot] & c4_bank[slot][3:2] == group}};
-    end
-
-    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-      always_comb begin
-        data_next[256*group + 32*lane +: 32] = '0;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          data_next[256*group + 32*lane +: 32] = data_next[256*group + 32*lane +: 32] | (group_color[slot] & {32{{c4_bank[slot][1:0], c4_parity[slot]} == lane}});
-        end
+        addr_next[7*b +: 7] = addr_next[7*b +: 7] | (c4_addr[slot] & {7{bank_first[b][slot]}});
+        index_next[6*b +: 6] = index_next[6*b +: 6] | ({c4_pixel_index[1][slot], c4_pixel_index[0][slot]} & {6{bank_first[b][slot]}});
       end
     end
   end
@@ -223,7 +231,7 @@ module cpr_merge #(
   always_ff @(posedge c5_gclk) begin
     c5_pen <= pen_next;
     c5_addr <= addr_next;
-    c5_data <= data_next;
+    c5_index <= index_next;
   end
 
   // a stalled edge retires at least one slot

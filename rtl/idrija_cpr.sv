@@ -104,14 +104,16 @@ module idrija_cpr #(
   logic                 c3_valid;
   logic                 c3_store;
   logic [SLOTS-1:0]     c3_slot_valid;
-  logic [32*SLOTS-1:0]  c3_slot_color;
+  logic [3*SLOTS-1:0]   c3_slot_sel;
   logic [6*SLOTS-1:0]   c3_slot_x;
   logic [6*SLOTS-1:0]   c3_slot_y;
+  logic                 c4_valid;
   logic                 c5_store;
   logic [15:0]          c5_wen;
   logic [31:0]          c5_pen;
   logic [111:0]         c5_addr;
-  logic [1023:0]        c5_data;
+  logic [95:0]          c5_index;
+  logic [1023:0]        c5_color;
 
   // bank reads and clears
   logic [15:0]   bank_rd_en;
@@ -298,12 +300,14 @@ module idrija_cpr #(
     .c2_slot_x     (c2_slot_x),
     .c2_slot_y     (c2_slot_y),
     .stall         (stall),
+    .c4_valid      (c4_valid),
     .c3_valid      (c3_valid),
     .c3_store      (c3_store),
     .c3_slot_valid (c3_slot_valid),
-    .c3_slot_color (c3_slot_color),
+    .c3_slot_sel   (c3_slot_sel),
     .c3_slot_x     (c3_slot_x),
-    .c3_slot_y     (c3_slot_y)
+    .c3_slot_y     (c3_slot_y),
+    .c5_color      (c5_color)
   );
 
   cpr_merge #(
@@ -315,15 +319,16 @@ module idrija_cpr #(
     .c3_valid      (c3_valid),
     .c3_store      (c3_store),
     .c3_slot_valid (c3_slot_valid),
-    .c3_slot_color (c3_slot_color),
+    .c3_slot_sel   (c3_slot_sel),
     .c3_slot_x     (c3_slot_x),
     .c3_slot_y     (c3_slot_y),
     .stall         (stall),
+    .c4_valid      (c4_valid),
     .c5_store      (c5_store),
     .c5_wen        (c5_wen),
     .c5_pen        (c5_pen),
     .c5_addr       (c5_addr),
-    .c5_data       (c5_data)
+    .c5_index      (c5_index)
   );
 
   // C6 and tile memory
@@ -335,7 +340,8 @@ module idrija_cpr #(
       .in_wen   (c5_wen[b]),
       .in_pen   (c5_pen[2*b +: 2]),
       .in_addr  (c5_addr[7*b +: 7]),
-      .in_data  (c5_data[64*b +: 64]),
+      .in_index (c5_index[6*b +: 6]),
+      .in_color (c5_color[256*(b/4) +: 256]),
       .clr_wen  (bank_clr_wen[b]),
       .clr_addr (bank_clr_addr[7*b +: 7]),
       .clr_data (bank_clr_data),
