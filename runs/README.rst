@@ -78,3 +78,13 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router, 0 in drc
      - 13,629 (cells)
      - `Sign-off of the frozen RTL <c2_signoff.rst>`_
+   * - S2
+     - 48a4ef2
+     - synthesis, color index path
+     - +16 (estimate)
+     - 0 (estimate)
+     - not timed
+     - none
+     - none
+     - 13,134 (cells)
+     - `Synthesis of the color index path <s2_color_index.rst>`_
