@@ -108,15 +108,31 @@ proc ungated_tree_nets {} {
   return $nets
 }
 
+# takes out a buffer that was put in front of clock pins, and its net
+proc remove_late_clock {buffer_name} {
+  set buffer [$::block findInst $buffer_name]
+  set feed [[$buffer findITerm A] getNet]
+  set late_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$late_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $late_net
+}
+
 # hang the memories on the register tree
-# Each memory gets a buffer beside its clock pins, fed from the tree net whose arrival puts
-# the pins memory_clock_lead ahead of the registers that launch into the memory. That keeps
-# hold at the memory inputs (50 ps in the view) met at the fast corner without a chain of
-# delay cells at each of some 2,400 pins. A tree net feeds at most one memory, since the
-# extra wire spoils its slew, and each feed is timed in place, because the buffer's delay
-# depends on the wire to it.
+# Each memory gets a buffer beside its clock pins, fed through a second buffer placed at a tree
+# pin whose arrival lets the memory's pins lead the registers that launch into it by
+# memory_clock_lead. That keeps hold at the memory inputs (50 ps in the view) met at the fast
+# corner without a chain of delay cells at each of some 2,400 pins. The buffer at the tap keeps
+# the long feed wire off the tree net, a tree net feeds two memories at most, and each feed is
+# timed in place, because the buffers' delays depend on the wire between them.
 set memory_clock_lead 50.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
+set memory_feed_buffer BUFx12f_ASAP7_75t_SL
 set taps {}
 foreach net [ungated_tree_nets] {
   foreach iterm [$net getITerms] {
@@ -147,15 +163,17 @@ foreach {inst iterm net} $memory_clock_pins {
   dict lappend memory_pins [$inst getName] $iterm
 }
 
-# nearby taps on free nets, the likeliest first
+# nearby taps that arrive early enough, the likeliest first; a tree net feeds two memories at most
 proc candidate_taps {pin_x pin_y aim taken count} {
   set ranked {}
   foreach tap $::taps {
     lassign $tap net pin x y
-    if {[$net getName] in $taken} continue
+    if {[llength [lsearch -all $taken [$net getName]]] >= 2} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-    if {$distance > 45.0} continue
-    lappend ranked [list [expr {abs([clock_arrival $pin $::slow_scene] - $aim) + 0.25 * $distance}] $tap]
+    if {$distance > $::memory_tap_reach} continue
+    set arrival [clock_arrival $pin $::slow_scene]
+    if {$arrival > $aim} continue
+    lappend ranked [list [expr {$aim - $arrival + 0.25 * $distance}] $tap]
   }
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
 }
@@ -194,33 +212,82 @@ dict for {name pins} $memory_pins {
   set box [$inst getBBox]
   set x [expr {[string match *MY* [$inst getOrient]] ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu}]
   place_on_row $buffer $x $pin_y
-  dict set memory_feed $name [list $buffer $pin_x $pin_y]
+
+  # a strong buffer at the tap drives the wire to the memory, so the feed does not load the tree
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $memory_feed_buffer] ${buffer_name}_feed]
+  set feed_net [odb::dbNet_create $block ${buffer_name}_feed_net]
+  $feed_net setSigType CLOCK
+  [$driver findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  place_on_row $driver $x $pin_y
+  dict set memory_feed $name [list $buffer $driver $pin_x $pin_y]
   lappend memory_buffers $buffer_name
 }
 
-# each memory tries its likeliest feeds, timed in place, and keeps the closest
+# each memory tries its likeliest feeds, timed in place, and keeps the one that lands
+# closest to its aim without passing it. A feed that still arrives early is padded with
+# buffers in front of the memory's own buffer, one at a time, while each brings it nearer.
+set memory_tap_reach 80.0
+set memory_pad_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set memory_pad_index 0
 set taken {}
+proc memory_arrival {name} {
+  set pin_name [[[lindex [dict get $::memory_pins $name] 0] getMTerm] getName]
+  return [clock_arrival [get_pins "$name/$pin_name"] $::slow_scene]
+}
+
 dict for {name feed} $memory_feed {
-  lassign $feed buffer pin_x pin_y
+  lassign $feed buffer driver pin_x pin_y
   set target [dict get $memory_targets $name]
-  set pin_name [[[lindex [dict get $memory_pins $name] 0] getMTerm] getName]
   set best ""
-  set best_error 1e9
-  foreach tap [candidate_taps $pin_x $pin_y [expr {$target - 20.0}] $taken 5] {
-    feed_memory $buffer [lindex $tap 0]
+  set best_arrival -1e9
+  foreach tap [candidate_taps $pin_x $pin_y [expr {$target - 45.0}] $taken 8] {
+    feed_memory $driver [lindex $tap 0]
+    place_on_row $driver [lindex $tap 2] [lindex $tap 3]
     estimate_parasitics -placement
-    set error [expr {abs([clock_arrival [get_pins "$name/$pin_name"] $slow_scene] - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best [lindex $tap 0]
+    set arrival [memory_arrival $name]
+    set better [expr {$best eq "" || ($arrival <= $target && ($best_arrival > $target || $arrival > $best_arrival))
+                      || ($arrival > $target && $best_arrival > $target && $arrival < $best_arrival)}]
+    if {$better} {
+      set best_arrival $arrival
+      set best $tap
     }
   }
   if {$best eq ""} {
-    error "no free tree net within 45 um of the clock pins of $name"
+    error "no free tree net within $memory_tap_reach um of the clock pins of $name arrives before [format %.1f $target] ps"
   }
-  feed_memory $buffer $best
-  lappend taken [$best getName]
-  puts "memory clock of $name: [format %.1f $best_error] ps from the aimed lead"
+  feed_memory $driver [lindex $best 0]
+  place_on_row $driver [lindex $best 2] [lindex $best 3]
+  lappend taken [[lindex $best 0] getName]
+  estimate_parasitics -placement
+  set arrival [memory_arrival $name]
+
+  set pads 0
+  while {$arrival < $target - 5.0 && $pads < 6} {
+    set input [$buffer findITerm A]
+    set placed 0
+    foreach pad $memory_pad_buffers {
+      set pad_name memory_clock_pad_$memory_pad_index
+      incr memory_pad_index
+      lassign [$buffer getLocation] buffer_x buffer_y
+      insert_buffer -buffer_cell $pad -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+        -buffer_name $pad_name -net_name ${pad_name}_net
+      estimate_parasitics -placement
+      set padded [memory_arrival $name]
+      if {abs($padded - $target) < abs($arrival - $target)} {
+        set arrival $padded
+        set placed 1
+        break
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/A]] -filter "direction == output"]
+      remove_late_clock [get_full_name [$driver instance]]
+      estimate_parasitics -placement
+    }
+    if {!$placed} break
+    incr pads
+  }
+  puts "memory clock of $name: [format %.1f [expr {$arrival - $target}]] ps from the aimed lead, $pads pad buffers"
 }
 estimate_parasitics -placement
 global_connect
@@ -336,19 +403,6 @@ proc mean_register_arrival {corner} {
   return [expr {$sum / $count}]
 }
 
-proc remove_late_clock {buffer_name} {
-  set buffer [$::block findInst $buffer_name]
-  set feed [[$buffer findITerm A] getNet]
-  set late_net [[$buffer findITerm Y] getNet]
-  foreach iterm [$late_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $late_net
-}
 
 set mean_arrival [dict create]
 foreach corner [list $slow_scene $fast_scene] {
