@@ -17,7 +17,145 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# color copies at mid-column
+# Each C5 copy of the eight colors drives only the lane selectors of its own bank column, so it
+# is placed halfway up the field in the half of the bank channel that faces its column, and
+# global placement arranges the selectors and write registers around it. The copies stay FIRM
+# through global placement and are legalized with the rest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set copy_flops_per_row 4
+
+# instance names as written, without the escapes before brackets
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc column_banks {column} {
+  set found {}
+  for {set bank [expr {4 * $column}]} {$bank < 4 * $column + 4} {incr bank} {
+    foreach inst [$::block getInsts] {
+      if {[$inst isBlock] && [string first "g_bank\[$bank\]." [plain_name $inst]] == 0} {
+        lappend found $inst
+      }
+    }
+  }
+  if {[llength $found] != 4} {
+    error "column $column holds [llength $found] memories, not 4"
+  }
+  return $found
+}
+
+proc copy_flops {column} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string first "u_xbar.g_column\[$column\].column_color" [plain_name $inst]] == 0} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc placed_between {llx urx} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $llx && [$box xMin] < $urx} {
+      lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $found
+}
+
+set copies_placed 0
+for {set column 0} {$column < 4} {incr column} {
+  set banks [column_banks $column]
+  set flops [copy_flops $column]
+  if {[llength $flops] != 256} {
+    error "column $column has [llength $flops] color copy flops, not 256"
+  }
+  set field_lly 1e12
+  set field_ury -1e12
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set field_lly [expr {min($field_lly, [$box yMin])}]
+    set field_ury [expr {max($field_ury, [$box yMax])}]
+    set bank_llx [$box xMin]
+    set bank_urx [$box xMax]
+    set orient [$bank getOrient]
+  }
+  set half_channel [expr {round($bank_channel / 2.0 * $dbu)}]
+  set halo [expr {round($row_halo * $dbu)}]
+  if {$orient eq "MY"} {
+    set region_llx [expr {$bank_urx + $halo}]
+    set region_urx [expr {$bank_urx + $half_channel}]
+  } else {
+    set region_llx [expr {$bank_llx - $half_channel}]
+    set region_urx [expr {$bank_llx - $halo}]
+  }
+  set middle [expr {($field_lly + $field_ury) / 2}]
+  set nearby [placed_between $region_llx $region_urx]
+
+  # rows nearest the middle first
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $region_llx && [$box xMax] >= $region_urx} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+
+  set pitch [expr {($region_urx - $region_llx) / $copy_flops_per_row}]
+  set next 0
+  foreach row $rows {
+    if {$next >= [llength $flops]} break
+    set site_width [[$row getSite] getWidth]
+    set row_llx [[$row getBBox] xMin]
+    set row_box [$row getBBox]
+    set spans {}
+    foreach box $nearby {
+      lassign $box llx lly urx ury
+      if {$lly < [$row_box yMax] && $ury > [$row_box yMin]} {
+        lappend spans [list $llx $urx]
+      }
+    }
+    for {set slot 0} {$slot < $copy_flops_per_row && $next < [llength $flops]} {incr slot} {
+      set inst [lindex $flops $next]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$row_llx + $site_width * int(ceil(double($region_llx + $slot * $pitch - $row_llx) / $site_width))}]
+      if {$x + $width > $region_urx} continue
+      set clear 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clear 0
+        }
+      }
+      if {!$clear} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      lappend spans [list $x [expr {$x + $width}]]
+      incr next
+    }
+  }
+  if {$next < [llength $flops]} {
+    error "only $next of [llength $flops] color copy flops of column $column found room in the channel"
+  }
+  incr copies_placed $next
+}
+puts "color copy flops placed at mid-column: $copies_placed"
+
+# the test controls get their trees after global placement, which would buffer them otherwise
+set_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # the centre's density cap has steered global placement; soft from here on, it lets
 # legalization keep the taps under it and later repairs put buffers into the room
@@ -28,8 +166,61 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-# scan_en reaches every flop but is held at 0 in the functional mode, where repair would
-# leave it unbuffered, so its tree is built with the case value lifted
+# test control trees
+# scan_en reaches every flop and clock gate, and test_mode the reset bypasses. Both are held
+# constant in the functional mode, where repair passes them by, so each gets a tree of its own:
+# a leaf buffer for the pins of each tile, a middle buffer for each block of tiles, and one root
+# beside the port, which drives the long wire into the core.
+proc build_fanout_tree {port levels} {
+  set bterm [$::block findBTerm $port]
+  set net [$bterm getNet]
+  set level 0
+  foreach {cell tile_um} $levels {
+    if {$tile_um eq "port"} {
+      set core [$::block getCoreArea]
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $::dbu)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $::dbu)}]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+        -buffer_name ${port}_tree_root -net_name ${port}_tree_root_net
+      puts "$port tree root: $cell at the port"
+      continue
+    }
+    set tile [expr {round($tile_um * $::dbu)}]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" [list [$iterm getName] $x $y]
+    }
+    set index 0
+    dict for {key members} $groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach member $members {
+        lassign $member name x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins $name
+      }
+      set count [llength $members]
+      set location [list [expr {$sum_x / $count / double($::dbu)}] [expr {$sum_y / $count / double($::dbu)}]]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
+        -buffer_name ${port}_tree_${level}_$index -net_name ${port}_tree_${level}_${index}_net
+      incr index
+    }
+    puts "$port tree level $level: $index buffers of $cell"
+    incr level
+  }
+}
+
+unset_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
+build_fanout_tree $scan_enable_port {BUFx4f_ASAP7_75t_R 12.0 BUFx8_ASAP7_75t_R 48.0 BUFx12f_ASAP7_75t_R port}
+build_fanout_tree $test_mode_port {BUFx4f_ASAP7_75t_R 24.0 BUFx12f_ASAP7_75t_R port}
+
+# the rest of the design's fan-outs are repaired with the test controls' case values lifted
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design

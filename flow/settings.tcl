@@ -92,6 +92,7 @@ set tap_distance 25
 
 # scan
 set scan_enable_port scan_en
+set test_mode_port test_mode
 set scan_tie_cell TIELOx1_ASAP7_75t_R
 set scan_tie_pin L
 set scan_tie_fanout 48
