@@ -130,7 +130,7 @@ proc remove_late_clock {buffer_name} {
 # corner without a chain of delay cells at each of some 2,400 pins. The buffer at the tap keeps
 # the long feed wire off the tree net, a tree net feeds two memories at most, and each feed is
 # timed in place, because the buffers' delays depend on the wire between them.
-set memory_clock_lead 50.0
+set memory_clock_lead 55.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 set memory_feed_buffer BUFx12f_ASAP7_75t_SL
 set taps {}
@@ -241,7 +241,7 @@ dict for {name feed} $memory_feed {
   set target [dict get $memory_targets $name]
   set best ""
   set best_arrival -1e9
-  foreach tap [candidate_taps $pin_x $pin_y [expr {$target - 45.0}] $taken 8] {
+  foreach tap [candidate_taps $pin_x $pin_y [expr {$target - 60.0}] $taken 10] {
     feed_memory $driver [lindex $tap 0]
     place_on_row $driver [lindex $tap 2] [lindex $tap 3]
     estimate_parasitics -placement
@@ -275,7 +275,7 @@ dict for {name feed} $memory_feed {
         -buffer_name $pad_name -net_name ${pad_name}_net
       estimate_parasitics -placement
       set padded [memory_arrival $name]
-      if {abs($padded - $target) < abs($arrival - $target)} {
+      if {$padded <= $target + 3.0 && abs($padded - $target) < abs($arrival - $target)} {
         set arrival $padded
         set placed 1
         break
