@@ -33,6 +33,7 @@ include flow/scan.mk
 CTS_INPUT := $(PNR_DIR)/5_stitch.odb
 include flow/route.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: help
 help:
@@ -45,6 +46,7 @@ help:
 	@echo "make picture     layout picture of the placed design"
 	@echo "make final       clock tree, routing, fill and GDS"
 	@echo "make signoff     everything to GDS, then the sign-off command and the own checks"
+	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics and constraints of both revisions"
 
 # reference model and scenarios
 .PHONY: cases model-test
@@ -71,3 +73,7 @@ ci:
 .PHONY: signoff
 signoff: final
 	@bash scripts/signoff_steps.sh
+
+# views for the GPU top level, after the sign-off of each revision
+.PHONY: handoff
+handoff: handoff-reva handoff-revb

@@ -155,38 +155,135 @@ There are 20 chains. scan_in[18:0] and scan_out[18:0] are 19 gpu_clk chains of 6
 scan_in[19] and scan_out[19] the cfg_clk chain of 114. Each chain holds flops of one clock only, so the two
 clocks need no phase relation during shift. The chain order is fixed by the layout and delivered with the netlist.
 
-Hand-off views
---------------
+Hand-off
+--------
 
 Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
 an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
-equivalent to revision A. The number of instances that the ECO touched (at most 3% of the instances, about 2,200)
-comes with it.
+equivalent to revision A. The ECO touched XXXX instances (to be filled in from the ECO run), against a limit of 3%
+of the instances (about 2,200).
+
+``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
+``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. The views are
+taken from the routed layout as it stands and from the sign-off extraction of that layout. The target fails when
+the extraction is missing or older than the layout. Revision B's layout, extraction and patched constraints are
+written by the ECO, and until they exist its target lists them as missing and fails. The checks on each
+revision's views are written to ``reports/`` in its folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Format
-     - Notes
+     - Files
+     - Contents
    * - Layout
-     - GDS
-     - Memory macros merged.
+     - ``reva.gds``, ``revb.gds``
+     - The final layout with fill. The PDK has no layout of the memories. fakeregfile_128x64 and fakeram7_256x32
+       are empty cells of those names, to be replaced by the memories' own layouts.
    * - Abstract
-     - LEF
-     - Outline, pins, keep-out and routing blockages.
+     - ``idrija_cpr.lef``
+     - Outline, pins and obstructions.
    * - Timing
-     - Liberty at SS, TT and FF
-     - Paths through the memories rest on their typical-only models, derated 10%, and are estimates.
+     - ``idrija_cpr_SS.lib``, ``idrija_cpr_TT.lib``, ``idrija_cpr_FF.lib``
+     - Functional mode. Each corner is written in a session of its own with only that corner and its extraction
+       loaded.
    * - Netlist
-     - Verilog
-     - With the scan chains.
+     - ``idrija_cpr.v``
+     - The routed netlist with the scan chains, without fill and tap cells.
    * - Parasitics
-     - SPEF
-     -
+     - ``idrija_cpr_SS.spef``, ``idrija_cpr_TT.spef``, ``idrija_cpr_FF.spef``
+     - The sign-off extraction. The three files are the same, because ASAP7 has one set of extraction rules.
    * - Constraints
-     - SDC for func and shift
-     -
+     - ``func.sdc``, ``shift.sdc``
+     - The block's constraints for each mode, with every figure resolved.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract is 177.984 x 212.49 um. Its 1,183 signal pins lie on the die edges given in the pin table above, on
+M4 on the west and east edges (421 and 515 pins) and on M5 on the south and north edges (203 and 44 pins). VDD and
+VSS are eleven M9 straps each. Every layer that the block uses (M1 to M9 and the threshold-voltage layers) is
+blocked over the whole die except the keep-out, which runs from (147.984, 182.49) to the north-east corner and holds
+no pin and no obstruction on any layer. The macro's size is the full rectangle, and the top must allow the PLL to
+overlap that corner. The abstracts of the two revisions must be the same, and make compares them when it builds
+revision B.
+
+Clock latency and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers. The top must therefore clock the
+block's pins earlier than its own registers by that arrival, so that registers on both sides of a port see the
+same edge. The timing views carry each clock's insertion (the earliest and latest clock path inside the block), and
+their port arcs count from the clock pin and include it.
+
+The figures below are those of revision A in run C2. They are taken with an ideal edge at the clock pin, inputs
+driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revision's own figures to
+``reports/views.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - gpu_clk mean register arrival
+     - gpu_clk insertion
+     - cfg_clk mean register arrival
+     - cfg_clk insertion
+     - store_data clock-to-output
+     - frag_valid setup, hold
+   * - SS
+     - 255.3 ps
+     - 155.7 to 297.8 ps
+     - 38.5 ps
+     - 36.5 to 40.8 ps
+     - 374.6 to 501.6 ps
+     - 189.4 ps, 130.2 ps
+   * - TT
+     - 196.5 ps
+     - 122.9 to 231.6 ps
+     - 30.4 ps
+     - 28.6 to 32.3 ps
+     - 275.9 to 359.9 ps
+     - 113.9 ps, 117.2 ps
+   * - FF
+     - 165.4 ps
+     - 105.6 to 196.0 ps
+     - 26.1 ps
+     - 24.4 to 27.9 ps
+     - 221.1 to 280.8 ps
+     - 67.4 ps, 111.3 ps
+
+The hold times at the pin are long because the input registers see the clock only after the insertion. Data
+launched by top registers that are clocked at the mean arrival, with the budgets' minimum input delay of 0, meets
+them.
+
+No port arc passes through a memory, and the port figures do not depend on the memories' models. The earliest
+gpu_clk insertion is at the bank memories' clock pins, which are hung early on the tree, and every internal path
+into or out of a memory is timed on the memories' typical-only models derated by 10%. Those figures are estimates,
+and the views include them in each clock's minimum period. Revision A's views also carry its open setup miss at SS
+as a minimum gpu_clk period of 1,274 ps (890 ps at TT and 691 ps at FF).
+
+Every data input that the block reads has a setup and a hold arc, and gpu_rst_n and cfg_rst_n have a setup arc
+only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
+test_mode have none because they are constant in functional mode. The views also carry combinational arcs from
+gpu_rst_n to frag_ready, rate_ready and store_valid, and from cfg_rst_n to reg_ack and reg_rdata. They run
+through the test-mode bypass of each reset synchronizer, which test_mode = 0 blocks logically but not for a timer.
+
+Constraints
+~~~~~~~~~~~
+
+func.sdc and shift.sdc hold the block's own constraints with every figure resolved, and can be read without the
+sign-off command's port budget procedures. Each port delay refers to one register clock pin whose arrival stands for the mean
+register arrival at SS, TT and FF, and the first lines of each file name that pin and its distance from the mean.
+In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. shift.sdc
+therefore refers to a register that no clock gate drives (2.4 ps from the mean in revision A). For the same reason
+OpenSTA leaves the endpoints behind the clock gates untimed in shift mode (19,320 in revision A), with these files
+as with the project's own. The timing views were written from a copy of func.sdc that leaves the clock ports
+without a driving cell.
+
+make reads each file into the final netlist with OpenROAD, and requires that every object matches and that
+check_setup leaves the same items open as it does with the project's own constraints. Those items are gpu_rst_n and
+cfg_rst_n, which are bounded by set_max_delay rather than by an input delay, and in shift mode the endpoints
+behind the clock gates.
 
 Duties of the top level
 -----------------------

@@ -1,0 +1,148 @@
+# hand-off views of both revisions
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# inputs by revision
+# Revision A is the routed layout of this flow. Revision B is the ECO on it, with its own
+# layout, sign-off extraction and patched constraints. The sign-off's extraction has no rule
+# here, so the views take it as it stands and check that it is not older than the layout.
+HANDOFF_NAME_reva := revision A
+HANDOFF_LAYOUT_reva := $(PNR_DIR)/final
+HANDOFF_SPEF_reva := $(BUILD)/signoff/$(TOP)/parasitics
+HANDOFF_SDC_reva := constraints
+HANDOFF_EXTERNAL_reva := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_reva)/$(corner).spef)
+HANDOFF_SOURCE_reva := make signoff
+
+HANDOFF_NAME_revb := revision B
+HANDOFF_LAYOUT_revb := $(BUILD)/revb/final
+HANDOFF_SPEF_revb := $(BUILD)/signoff/$(TOP)-revb/parasitics
+HANDOFF_SDC_revb := $(BUILD)/revb/constraints
+HANDOFF_EXTERNAL_revb := $(addprefix $(HANDOFF_LAYOUT_revb).,odb v gds) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_revb)/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_revb)/$(mode).sdc)
+HANDOFF_SOURCE_revb := the ECO and its sign-off
+
+HANDOFF_ENV = NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# A view is made only beside the parasitics of its revision, whose copies fail when the
+# extraction is older than the layout. A layout that was rebuilt after its sign-off therefore
+# yields no views.
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).spef)
+
+$(eval $(call stamp,handoff_sdc,flow/settings.tcl flow/handoff_sdc.tcl flow/handoff_check_sdc.tcl))
+$(eval $(call stamp,handoff_abstract,flow/settings.tcl flow/handoff_abstract.tcl))
+$(eval $(call stamp,handoff_model,flow/settings.tcl flow/handoff_model.tcl flow/handoff_check_views.tcl))
+
+# views of one revision, $(1)
+define handoff_revision
+.PHONY: handoff-$(1) handoff-inputs-$(1)
+handoff-$(1): handoff-inputs-$(1) $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(TOP).v \
+	$(HANDOFF_DIR)/$(1)/reports/abstract.rpt \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/reports/$(mode)_sdc.rpt) \
+	$(HANDOFF_DIR)/$(1)/reports/views.rpt
+	@cat $$(filter %.rpt,$$^)
+	@echo "hand-off of $(HANDOFF_NAME_$(1)): $(HANDOFF_DIR)/$(1)"
+
+handoff-inputs-$(1):
+	@missing=0; \
+	for file in $(HANDOFF_EXTERNAL_$(1)); do \
+	  if [ ! -r "$$$$file" ]; then echo "hand-off of $(HANDOFF_NAME_$(1)): $$$$file is missing"; missing=1; fi; \
+	done; \
+	if [ $$$$missing -ne 0 ]; then echo "hand-off of $(HANDOFF_NAME_$(1)): $(HANDOFF_SOURCE_$(1)) must write the missing files first"; exit 1; fi
+
+# layout, netlist and parasitics as they are
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_LAYOUT_$(1)).gds $(call handoff_spef,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# the netlist is written without fill and taps, which carry no logic
+$(HANDOFF_DIR)/$(1)/$(TOP).v: $(HANDOFF_LAYOUT_$(1)).v $(call handoff_spef,$(1))
+	@mkdir -p $$(@D)
+	if grep -qE '^ *(FILLER|TAPCELL)' $$<; then echo "$$< holds fill or tap cells"; exit 1; fi
+	cp $$< $$@
+
+$(call handoff_spef,$(1)): $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef: $(HANDOFF_SPEF_$(1))/%.spef $(HANDOFF_LAYOUT_$(1)).odb
+	@mkdir -p $$(@D)
+	@if [ $$< -ot $(HANDOFF_LAYOUT_$(1)).odb ]; then \
+	  echo "$$< is older than $(HANDOFF_LAYOUT_$(1)).odb: $(HANDOFF_SOURCE_$(1)) must extract this layout first"; exit 1; \
+	fi
+	cp $$< $$@
+
+# standalone constraints
+# Each mode's file is resolved on the layout with the parasitics of every corner, and comes
+# with a copy for the timing views whose clock ports have no driving cell. shift refers its
+# port delays to an ungated register, which the open-source timer also clocks in that mode.
+$(HANDOFF_DIR)/$(1)/shift.sdc: HANDOFF_SDC_OPTIONS = UNGATED_REFERENCE=1
+
+$(HANDOFF_DIR)/$(1)/%.sdc $(HANDOFF_DIR)/$(1)/work/%_model.sdc: $(HANDOFF_SDC_$(1))/%.sdc $(HANDOFF_LAYOUT_$(1)).odb \
+		$(call handoff_spef,$(1)) $(BUILD)/stamps/handoff_sdc.sha
+	@mkdir -p $(HANDOFF_DIR)/$(1)/work $(HANDOFF_DIR)/$(1)/logs
+	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb MODE_SDC=$$< SPEF_PREFIX=$(HANDOFF_DIR)/$(1)/$(TOP)_ \
+		STANDALONE_SDC=$(HANDOFF_DIR)/$(1)/$$*.sdc MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/$$*_model.sdc $$(HANDOFF_SDC_OPTIONS) \
+		$(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/$$*_sdc.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/$$*_sdc.log; exit 1; }
+
+# Each file is read by the open-source timer into the final netlist, beside the project's own
+# file, and both must leave check_setup the same items open.
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/reports/$(mode)_sdc.rpt): $(HANDOFF_DIR)/$(1)/reports/%_sdc.rpt: \
+		$(HANDOFF_DIR)/$(1)/%.sdc $(HANDOFF_SDC_$(1))/%.sdc $(HANDOFF_DIR)/$(1)/$(TOP).v
+	@mkdir -p $$(@D)
+	$(HANDOFF_ENV) NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).v SDC=$(HANDOFF_SDC_$(1))/$$*.sdc PLAIN=0 \
+		SETUP_FILE=$(HANDOFF_DIR)/$(1)/work/$$*_project.setup \
+		$(OPENROAD) -no_init -no_splash -exit flow/handoff_check_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/$$*_sdc_project.log 2>&1 \
+		|| { grep -E '^FAIL|^Error' $(HANDOFF_DIR)/$(1)/logs/$$*_sdc_project.log; exit 1; }
+	$(HANDOFF_ENV) NETLIST=$(HANDOFF_DIR)/$(1)/$(TOP).v SDC=$$< SETUP_FILE=$(HANDOFF_DIR)/$(1)/work/$$*.setup \
+		$(OPENROAD) -no_init -no_splash -exit flow/handoff_check_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/$$*_sdc_check.log 2>&1 \
+		|| { grep -E '^FAIL|^Error' $(HANDOFF_DIR)/$(1)/logs/$$*_sdc_check.log; exit 1; }
+	{ grep -E '^(gpu_clk|cfg_clk) ' $(HANDOFF_DIR)/$(1)/logs/$$*_sdc.log; \
+	  grep -E '^check_setup|commands,' $(HANDOFF_DIR)/$(1)/logs/$$*_sdc_check.log; } > $$@
+	@if cmp -s $(HANDOFF_DIR)/$(1)/work/$$*_project.setup $(HANDOFF_DIR)/$(1)/work/$$*.setup; then \
+	  echo "$$*.sdc: check_setup leaves the same items open as $(HANDOFF_SDC_$(1))/$$*.sdc: ok" >> $$@; \
+	else \
+	  echo "$$*.sdc: check_setup leaves other items open than $(HANDOFF_SDC_$(1))/$$*.sdc: FAIL"; rm $$@; exit 1; \
+	fi
+
+# abstract
+$(HANDOFF_DIR)/$(1)/$(TOP).lef $(HANDOFF_DIR)/$(1)/reports/abstract.rpt &: $(HANDOFF_LAYOUT_$(1)).odb $(call handoff_spef,$(1)) \
+		$(BUILD)/stamps/handoff_abstract.sha
+	@mkdir -p $(HANDOFF_DIR)/$(1)/reports $(HANDOFF_DIR)/$(1)/logs
+	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb ABSTRACT=$(HANDOFF_DIR)/$(1)/$(TOP).lef \
+		$(PNR) -exit flow/handoff_abstract.tcl > $(HANDOFF_DIR)/$(1)/logs/abstract.log 2>&1 \
+		|| { grep -E '^FAIL|^Error|ERROR' $(HANDOFF_DIR)/$(1)/logs/abstract.log; exit 1; }
+	grep -E '^(outline|obstructions|signal pins|pin shapes)' $(HANDOFF_DIR)/$(1)/logs/abstract.log > $(HANDOFF_DIR)/$(1)/reports/abstract.rpt
+
+# timing views, each corner in a session of its own with only that corner loaded
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib): $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: \
+		$(HANDOFF_DIR)/$(1)/work/func_model.sdc $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef $(HANDOFF_LAYOUT_$(1)).odb \
+		$(BUILD)/stamps/handoff_model.sha
+	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb CORNER=$$* MODEL_SDC=$$< SPEF=$(HANDOFF_DIR)/$(1)/$(TOP)_$$*.spef MODEL=$$@ \
+		$(PNR) -exit flow/handoff_model.tcl > $(HANDOFF_DIR)/$(1)/logs/model_$$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/model_$$*.log; exit 1; }
+
+# The views are read by the open-source timer, one corner a session, for their arcs and
+# figures. The fast view must have the shortest clock-to-output.
+$(HANDOFF_DIR)/$(1)/reports/views.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib) \
+		$(HANDOFF_DIR)/$(1)/$(TOP).lef $(HANDOFF_DIR)/$(1)/$(TOP).v
+	@mkdir -p $$(@D)
+	rm -f $(HANDOFF_DIR)/$(1)/work/clock_to_output_*
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  sed -nE "s/^(worst slack|mean register arrival)/$$$$corner view session: \1/p" $(HANDOFF_DIR)/$(1)/logs/model_$$$$corner.log; \
+	  $(HANDOFF_ENV) VIEWS_DIR=$(HANDOFF_DIR)/$(1) CORNER=$$$$corner \
+	    $(OPENROAD) -no_init -no_splash -exit flow/handoff_check_views.tcl > $(HANDOFF_DIR)/$(1)/logs/views_$$$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E "^($$$$corner|FAIL|Error)" $(HANDOFF_DIR)/$(1)/logs/views_$$$$corner.log; \
+	done > $$@.new; \
+	if [ $$$$status -ne 0 ]; then cat $$@.new; rm $$@.new; exit 1; fi
+	mv $$@.new $$@
+endef
+
+$(foreach revision,reva revb,$(eval $(call handoff_revision,$(revision))))
+
+# both revisions in the same outline and pins
+$(HANDOFF_DIR)/revb/reports/abstract_diff.rpt: $(HANDOFF_DIR)/reva/$(TOP).lef $(HANDOFF_DIR)/revb/$(TOP).lef
+	diff <(tail -n +2 $(HANDOFF_DIR)/reva/$(TOP).lef) <(tail -n +2 $(HANDOFF_DIR)/revb/$(TOP).lef) > $@ \
+		|| { echo "the abstracts of revisions A and B differ, see $@.failed"; mv $@ $@.failed; exit 1; }
+	echo "the abstracts of revisions A and B are the same" >> $@
+handoff-revb: $(HANDOFF_DIR)/revb/reports/abstract_diff.rpt
