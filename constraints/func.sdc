@@ -13,6 +13,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # electrical
 set_max_transition 150 [current_design]
+# the C5 color copies (u_xbar.g_column*.column_color*) drive long wires to their column's lane
+# selectors and are built to 100 ps, the second stepping's limit, so that its ECO leaves them alone.
+# a transition limit cannot name single nets here, so the routing stage sizes those flops to it.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 

@@ -354,11 +354,11 @@ report_timing_summary $timing_report "after the tree"
 memory_clock_report $reports_dir/cts_memory_clocks.rpt
 
 # slew and load of the data nets, with room for the routed wires
-# scan_en is held at 0 in this mode, and repair passes constant nets by, so its tree is
-# repaired with the case value lifted.
-unset_case_analysis [get_ports $scan_enable_port]
+# scan_en and test_mode are held in this mode, and repair passes constant nets by, so their
+# trees are repaired with the case values lifted.
+unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports [list $scan_enable_port $test_mode_port]]
 
 # repair setup, then hold
 # Hold is repaired with scan_en free, so the shift paths of the chains are padded too.

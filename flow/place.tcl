@@ -222,9 +222,9 @@ build_fanout_tree $test_mode_port {BUFx4f_ASAP7_75t_R 24.0 BUFx12f_ASAP7_75t_R p
 
 # the rest of the design's fan-outs are repaired with the test controls' case values lifted
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports [list $scan_enable_port $test_mode_port]]
 detailed_placement
 check_placement -verbose
 

@@ -30,12 +30,42 @@ set_global_routing_layer_adjustment M6-M7 0.10
 global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
 
 # repair on global routes
-# scan_en is held at 0 in this mode and would be passed by, so it is freed for the repairs
+# the test controls are held in this mode and would be passed by, so they are freed for the repairs
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports [list $scan_enable_port $test_mode_port]]
 repair_timing -setup -setup_margin 0
+
+# color copy nets
+# Each C5 color copy drives its column's lane selectors over about half a column, and these are
+# the nets likeliest to end between 100 and 150 ps, where the second stepping would have to touch
+# them. They are built to 100 ps here: a copy whose worst load reads over 85 ps on the global
+# routes takes the next stronger scan flop, up to x4.
+proc worst_load_slew {pin} {
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
+set copies_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach pin [get_pins {u_xbar.g_column*.column_color*/QN}] {
+    if {[worst_load_slew $pin] <= 85.0} continue
+    set inst [$pin instance]
+    set cell [get_property [get_property $inst liberty_cell] name]
+    if {![regexp {^SDFHx([1-3])_(.*)$} $cell -> size flavour]} continue
+    replace_cell $inst SDFHx[expr {$size + 1}]_$flavour
+    incr resized
+  }
+  if {$resized == 0} break
+  incr copies_resized $resized
+  estimate_parasitics -global_routing
+}
+puts "color copy flops upsized: $copies_resized"
 
 # memory inputs are held to 10 ps, as in the clock tree stage
 set memory_clock_pins {}

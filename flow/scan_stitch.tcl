@@ -368,11 +368,11 @@ while {[llength $pending] > 0} {
   odb::dbNet_destroy $net
 }
 
-# long scan port wires get buffers, with scan_en free as in placement
+# long scan port wires get buffers, with the test controls free as in placement
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports [list $scan_enable_port $test_mode_port]]
 detailed_placement
 check_placement -verbose
 
