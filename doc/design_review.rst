@@ -218,7 +218,7 @@ form the last table.
        of the youngest valid slot on the same word, so the lane index and pixel enable follow from first as
        well. This equals the result from win because the slots of one word always retire together. The done
        mask still retires the slots in win.
-     - run C3 (C4 to C5 worst paths before and after the change), conflicts and overdraw (joins and
+     - run R3 (C4 to C5 worst paths before and after the change), conflicts and overdraw (joins and
        replays)
    * - 22
      - The four banks of a column stand 34.56 um apart, so a color copy that drives the column's eight lanes
@@ -230,7 +230,7 @@ form the last table.
      - The copies are registered at mid-column in the bank channels, with the C4 to C5 cycle as their
        transport, so about 256 color bits cross the field. The copy nets to the lane selectors are built to
        100 ps of transition in revision A, to keep them out of revision B's ECO.
-     - run C3 (transition at SS and length of the color copy nets)
+     - run R3 (transition at SS and length of the color copy nets)
    * - 23
      - 4096 / 24 is not whole, so a 171-cycle fill at 24 slots needs slot cycles that hold pieces of two
        beats. There an index (lane, coarse pixel) names one color for two quads.

@@ -88,3 +88,13 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - none
      - 13,134 (cells)
      - `Synthesis of the color index path <s2_color_index.rst>`_
+   * - R3
+     - 48f26b5
+     - GDS, sign-off slack and electrical
+     - +10.7 (sign-off)
+     - 0
+     - +8.8 at FF
+     - 26 tracks (global route)
+     - 0 router
+     - 10,667 (cells, after the tree)
+     - `Color index path on the layout <r3_color_path.rst>`_
