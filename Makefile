@@ -32,6 +32,7 @@ include flow/scan.mk
 # the clock tree starts from the stitched chains
 CTS_INPUT := $(PNR_DIR)/5_stitch.odb
 include flow/route.mk
+include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 
@@ -44,7 +45,9 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equiv | early | check-floorplan"
 	@echo "make picture     layout picture of the placed design"
-	@echo "make final       clock tree, routing, fill and GDS"
+	@echo "make repair      transition, setup and hold repair on the routed database"
+	@echo "make final       clock tree, routing, repair, fill and GDS"
+	@echo "make revb        revision B: the constraint patch and the ECO on revision A's final database, to GDS"
 	@echo "make signoff     everything to GDS, then the sign-off command and the own checks"
 	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics and constraints of both revisions"
 

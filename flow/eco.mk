@@ -1,0 +1,61 @@
+# repair on the routed database, and the revision B ECO
+# Both run flow/repair.tcl at a fixed four threads, since the router's wires depend on the count.
+REPAIR_THREADS := 4
+REPAIR_SHIFT_SDC ?= constraints/shift.sdc
+
+$(eval $(call stamp,pnr_repair,flow/repair.tcl tools/pnr_hooks.tcl $(PNR_SDC) $(REPAIR_SHIFT_SDC)))
+
+# revision A, stage 8: the finish stage starts from the repaired database
+FINISH_INPUT := $(PNR_DIR)/8_repair.odb
+
+$(PNR_DIR)/8_repair.odb $(PNR_DIR)/8_repair.def: PNR_ENV += REPAIR_THREADS=$(REPAIR_THREADS) \
+	REPAIR_INPUT=$(PNR_DIR)/7_route.odb REPAIR_OUTPUT=$(PNR_DIR)/8_repair SHIFT_SDC_FILE=$(REPAIR_SHIFT_SDC)
+$(PNR_DIR)/8_repair.odb $(PNR_DIR)/8_repair.def &: $(PNR_DIR)/7_route.odb $(BUILD)/stamps/pnr_settings.sha $(BUILD)/stamps/pnr_repair.sha
+	$(call pnr_stage,repair)
+	cat $(PNR_DIR)/reports/repair_timing.rpt $(PNR_DIR)/reports/repair_count.rpt
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(FINISH_INPUT)
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: PNR_ENV += FINISH_INPUT=$(FINISH_INPUT)
+
+.PHONY: repair
+repair: $(PNR_DIR)/8_repair.odb
+
+# revision B
+# The ECO starts from revision A's final database and the sign-off extraction of it, and never
+# rebuilds them: both must be there from a finished run of revision A.
+REVB_DIR := $(BUILD)/revb
+REVB_START := $(PNR_DIR)/final.odb
+REVB_SPEF_DIR := $(BUILD)/signoff/$(TOP)/parasitics
+REVB_SPEF := $(foreach corner,SS TT FF,$(REVB_SPEF_DIR)/$(corner).spef)
+REVB_PATCH := eco/revb_constraints.patch
+REVB_SDC_SOURCES := $(PNR_SDC) $(REPAIR_SHIFT_SDC)
+
+.PHONY: revb revb-inputs
+revb-inputs:
+	@for file in $(REVB_START) $(REVB_SPEF); do \
+		test -s $$file || { echo "revb: $$file is missing; revision B needs revision A's final database and its sign-off extraction"; exit 1; }; \
+	done
+
+$(eval $(call stamp,revb,flow/repair.tcl flow/settings.tcl tools/pnr_hooks.tcl flow/gds.py $(REVB_PATCH) $(REVB_SDC_SOURCES) $(REVB_START) $(REVB_SPEF)))
+$(BUILD)/stamps/revb.sha: | revb-inputs
+
+$(REVB_DIR)/constraints/func.sdc $(REVB_DIR)/constraints/shift.sdc &: $(BUILD)/stamps/revb.sha
+	rm -rf $(REVB_DIR)/constraints
+	mkdir -p $(REVB_DIR)/constraints
+	cp $(REVB_SDC_SOURCES) $(REVB_DIR)/constraints/
+	patch -s -p1 -d $(REVB_DIR) < $(REVB_PATCH)
+
+$(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_DIR := $(REVB_DIR)
+$(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_SDC := $(REVB_DIR)/constraints/func.sdc
+$(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_ENV += REPAIR_THREADS=$(REPAIR_THREADS) \
+	REPAIR_INPUT=$(REVB_START) REPAIR_OUTPUT=$(REVB_DIR)/final REPAIR_REPORT=eco \
+	SHIFT_SDC_FILE=$(REVB_DIR)/constraints/shift.sdc SPEF_DIR=$(REVB_SPEF_DIR)
+$(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v &: $(REVB_DIR)/constraints/func.sdc $(REVB_DIR)/constraints/shift.sdc
+	$(call pnr_stage,repair)
+	cat $(REVB_DIR)/reports/eco_timing.rpt $(REVB_DIR)/reports/eco_count.rpt
+
+$(REVB_DIR)/final.gds: $(REVB_DIR)/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py $< $@ > $(REVB_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(REVB_DIR)/logs/gds.log; exit 1; }
+	tail -n 3 $(REVB_DIR)/logs/gds.log
+
+revb: $(REVB_DIR)/final.gds $(REVB_DIR)/final.v

@@ -1,0 +1,98 @@
+include = "signoff/idrija_cpr.limits.toml"
+name = "idrija_cpr-revb"
+design = "design.json"
+
+# revision B is an ECO on revision A's final layout, with the same netlist before it
+[files]
+synth = "build/synth/idrija_cpr.v"
+def = "build/revb/final.def"
+gds = "build/revb/final.gds"
+
+# the second stepping's hold uncertainty (10 ps) and data transition (100 ps) are set in these copies
+[[mode]]
+name = "func"
+sdc = ["build/revb/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/revb/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chained by location after the first global placement; the RTL ties scan_out low"
+
+# clocks, resets and test controls are driven like the data ports
+[[timing.port]]
+name = ["gpu_clk", "cfg_clk", "gpu_rst_n", "cfg_rst_n", "scan_en", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# the specification budgets the scan ports in shift mode only; in func they get 40% of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# register transfer between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q", "u_cfg_rx.ack_q"]
+reason = "request and acknowledge of the four-phase register transfer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.xfer_set"]
+reason = "the held register set is loaded only while the request is low and holds until the acknowledge returns; the gpu side takes it on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["gpu_rst_n"]
+to = ["u_gpu_rst_sync.async_stage"]
+modes = ["func"]
+reason = "asserted asynchronously into the reset synchronizer, released after two gpu_clk edges"
+
+# the synthesized test-mode bypass of the gpu reset is a glitch-free mux (OA222) whose
+# consensus term still joins the raw pin to rst_core_n; test_mode = 0 blocks it logically
+[[crossing]]
+scheme = "other"
+from = ["gpu_rst_n"]
+modes = ["func"]
+reason = "the only path from gpu_rst_n past its synchronizer is the test-mode bypass mux into rst_core_n, whose consensus term (raw pin OR last plain stage) is masked by the term that needs the last plain stage, so with test_mode held at 0 the raw pin cannot change rst_core_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst_sync.async_stage"]
+modes = ["func"]
+reason = "asserted asynchronously into the reset synchronizer, released after two cfg_clk edges"
+
+# quad origins are aligned down to the footprint, which is at least two pixels wide and high
+[[allow]]
+what = "unread_input"
+names = ["frag_x[0]", "frag_x[6]", "frag_y[0]", "frag_y[6]"]
+reason = "bit 0 of each lane's quad origin never matters, since a quad covers at least 2 x 2 fine pixels and its origin is aligned down to that size"
+
+# the ECO may add, size and legalize cells, and nothing else of revision A may change
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "revision B is a hold and transition ECO on revision A's routed database"
+
+# Instances that the ECO touched, at most 3% of revision A's placed cells. Revision A's count is
+# revision B's placed cells less those added and plus those removed.
+[[goal]]
+figure = "eco_touched_pct"
+value = "100 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max = 3
