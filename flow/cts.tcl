@@ -128,7 +128,7 @@ proc remove_late_clock {buffer_name} {
 # pin whose arrival lets the memory's pins lead the registers that launch into it by
 # memory_clock_lead. That keeps hold at the memory inputs (50 ps in the view) met at the fast
 # corner without a chain of delay cells at each of some 2,400 pins. The buffer at the tap keeps
-# the long feed wire off the tree net, a tree net feeds two memories at most, and each feed is
+# the long feed wire off the tree net, a tree net feeds four memories at most, and each feed is
 # timed in place, because the buffers' delays depend on the wire between them.
 set memory_clock_lead 55.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
@@ -163,14 +163,14 @@ foreach {inst iterm net} $memory_clock_pins {
   dict lappend memory_pins [$inst getName] $iterm
 }
 
-# nearby taps that arrive early enough, the likeliest first; a tree net feeds two memories at most
-proc candidate_taps {pin_x pin_y aim taken count} {
+# nearby taps that arrive early enough, the likeliest first; a tree net feeds four memories at most
+proc candidate_taps {pin_x pin_y aim taken count reach} {
   set ranked {}
   foreach tap $::taps {
     lassign $tap net pin x y
-    if {[llength [lsearch -all $taken [$net getName]]] >= 2} continue
+    if {[llength [lsearch -all $taken [$net getName]]] >= 4} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-    if {$distance > $::memory_tap_reach} continue
+    if {$distance > $reach} continue
     set arrival [clock_arrival $pin $::slow_scene]
     if {$arrival > $aim} continue
     lappend ranked [list [expr {$aim - $arrival + 0.25 * $distance}] $tap]
@@ -241,7 +241,17 @@ dict for {name feed} $memory_feed {
   set target [dict get $memory_targets $name]
   set best ""
   set best_arrival -1e9
-  foreach tap [candidate_taps $pin_x $pin_y [expr {$target - 60.0}] $taken 10] {
+  # the earliest taps leave the most room for the buffers' own delay; later ones, and then taps
+  # further away, are taken only where no earlier tap lies within reach
+  set candidates {}
+  foreach reach [list $memory_tap_reach [expr {2 * $memory_tap_reach}] [expr {5 * $memory_tap_reach}]] {
+    foreach margin {60.0 45.0 30.0 15.0} {
+      set candidates [candidate_taps $pin_x $pin_y [expr {$target - $margin}] $taken 10 $reach]
+      if {[llength $candidates] > 0} break
+    }
+    if {[llength $candidates] > 0} break
+  }
+  foreach tap $candidates {
     feed_memory $driver [lindex $tap 0]
     place_on_row $driver [lindex $tap 2] [lindex $tap 3]
     estimate_parasitics -placement
@@ -254,7 +264,7 @@ dict for {name feed} $memory_feed {
     }
   }
   if {$best eq ""} {
-    error "no free tree net within $memory_tap_reach um of the clock pins of $name arrives before [format %.1f $target] ps"
+    error "no free tree net arrives early enough at the clock pins of $name, aimed at [format %.1f $target] ps"
   }
   feed_memory $driver [lindex $best 0]
   place_on_row $driver [lindex $best 2] [lindex $best 3]

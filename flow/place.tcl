@@ -21,10 +21,15 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # Each C5 copy of the eight colors drives only the lane selectors of its own bank column, so it
 # is placed halfway up the field in the half of the bank channel that faces its column, and
 # global placement arranges the selectors and write registers around it. The copies stay FIRM
-# through global placement and are legalized with the rest.
+# through global placement and are legalized with the rest. They keep copy_pin_gap from the
+# memories' pin edge, and the channel around them is held to copy_band_density, since the
+# selectors crowding the pin edges there overflowed the global routes (run R3).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set copy_flops_per_row 4
+set copy_pin_gap 3.0
+set copy_band_density 50
+set copy_band_half_height 20.0
 
 # instance names as written, without the escapes before brackets
 proc plain_name {inst} {
@@ -87,12 +92,13 @@ for {set column 0} {$column < 4} {incr column} {
   }
   set half_channel [expr {round($bank_channel / 2.0 * $dbu)}]
   set halo [expr {round($row_halo * $dbu)}]
+  set pin_gap [expr {round($copy_pin_gap * $dbu)}]
   if {$orient eq "MY"} {
-    set region_llx [expr {$bank_urx + $halo}]
-    set region_urx [expr {$bank_urx + $half_channel}]
+    set region_llx [expr {$bank_urx + $pin_gap}]
+    set region_urx [expr {$bank_urx + $half_channel + $pin_gap / 2}]
   } else {
-    set region_llx [expr {$bank_llx - $half_channel}]
-    set region_urx [expr {$bank_llx - $halo}]
+    set region_llx [expr {$bank_llx - $half_channel - $pin_gap / 2}]
+    set region_urx [expr {$bank_llx - $pin_gap}]
   }
   set middle [expr {($field_lly + $field_ury) / 2}]
   set nearby [placed_between $region_llx $region_urx]
@@ -144,6 +150,15 @@ for {set column 0} {$column < 4} {incr column} {
     error "only $next of [llength $flops] color copy flops of column $column found room in the channel"
   }
   incr copies_placed $next
+
+  # one density cap over the whole channel at mid-column, set from its west column
+  if {$orient eq "MY"} {
+    set band_llx [expr {($bank_urx + $halo) / double($dbu)}]
+    set band_urx [expr {($bank_urx + 2 * $half_channel - $halo) / double($dbu)}]
+    set band_lly [expr {$middle / double($dbu) - $copy_band_half_height}]
+    set band_ury [expr {$middle / double($dbu) + $copy_band_half_height}]
+    create_blockage -max_density $copy_band_density -region [list $band_llx $band_lly $band_urx $band_ury]
+  }
 }
 puts "color copy flops placed at mid-column: $copies_placed"
 
