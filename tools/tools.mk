@@ -69,3 +69,19 @@ RESET_X_NETLIST ?= build/synth/$(TOP).v
 .PHONY: reset-x-check
 reset-x-check: $(RESET_X_NETLIST)
 	SIM="$(SIM) $(SIM_OPTIONS) -nospecify" bash scripts/reset_x_check.sh $(RESET_X_NETLIST)
+
+# revision B against revision A, netlist to netlist, register by register; the ECO adds and resizes
+# buffers only, so every register pairs with its namesake and scan_en is held at 0
+EQUIV_REVA_NETLIST ?= build/pnr/final.v
+EQUIV_REVB_NETLIST ?= build/revb/final.v
+
+.PHONY: equiv-revb
+equiv-revb: $(EQUIV_REVA_NETLIST) $(EQUIV_REVB_NETLIST)
+	rm -rf build/equiv_revb
+	mkdir -p build/equiv_revb/in
+	cp $(EQUIV_REVA_NETLIST) build/equiv_revb/in/reva.v
+	cp $(EQUIV_REVB_NETLIST) build/equiv_revb/in/revb.v
+	cd "$$(realpath build/equiv_revb)" && { $(EQUIV) in/reva.v in/revb.v --top $(TOP) \
+		$(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --paired --clock gpu_clk --clock cfg_clk \
+		--const scan_en=0 --report report.json --log eqcheck.log --threads 4 --wall 1800 > run.log 2>&1; \
+		status=$$?; tail -n 3 run.log; exit $$status; }
