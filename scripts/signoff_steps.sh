@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# the whole sign-off: the command on the final layout, then the project's own checks
+# the whole sign-off of both revisions: the command and the project's own checks on revision A,
+# the ECO to revision B and the same on it, then the hand-off views
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,30 +33,47 @@ signoff_verdict() {
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' "$log"
 }
 
-floorplan_final() {
-  PLACED_DEF=$pnr/final.def SCAN_DEF=$pnr/2_scan.def RESULTS_DIR=$pnr \
+floorplan_check() {
+  PLACED_DEF=$1/final.def SCAN_DEF=$pnr/2_scan.def RESULTS_DIR=$1 \
     openroad -no_init -exit scripts/check_floorplan.tcl
 }
 
-design_checks_final() {
-  LAYOUT_DEF=$pnr/final.def SCAN_DEF=$pnr/2_scan.def RESULTS_DIR=$pnr \
+design_checks() {
+  LAYOUT_DEF=$1/final.def SCAN_DEF=$pnr/2_scan.def RESULTS_DIR=$1 \
     openroad -no_init -exit scripts/design_checks.tcl
 }
 
-eco_estimate_final() {
-  LAYOUT_DEF=$pnr/final.def RESULTS_DIR=$pnr openroad -no_init -threads 4 -exit scripts/eco_estimate.tcl
+eco_estimate() {
+  local spef=build/signoff/idrija_cpr/parasitics
+  LAYOUT_DEF=$pnr/final.def SPEF_SS=$spef/SS.spef SPEF_FF=$spef/FF.spef RESULTS_DIR=$pnr \
+    openroad -no_init -threads 4 -exit scripts/eco_estimate.tcl
 }
 
 mkdir -p build/checks
 
+# revision A
 # the sign-off command reads at most 4 cores, since a whole run needs most of the memory
 step "sign-off, revision A" signoff_verdict build/checks/signoff.log signoff/idrija_cpr.toml -j 4
-step "floorplan and scan check, final layout" floorplan_final
-step "scan shift through every chain, final netlist" make scan-shift SCAN_NETLIST=$pnr/final.v THREADS="$threads"
+step "floorplan and scan check, revision A" floorplan_check $pnr
+step "scan shift through every chain, revision A" make scan-shift SCAN_NETLIST=$pnr/final.v THREADS="$threads"
 step "four-state reset check, synthesized netlist" make reset-x-check
-step "SLVT share, hold-buffer area, outline" design_checks_final
-step "clock slew at every clock pin, every corner and mode" make check-clock-slew LAYOUT_DEF=$pnr/final.def
-step "ECO estimate for revision B (report only)" eco_estimate_final
+step "SLVT share, hold-buffer area, outline, revision A" design_checks $pnr
+step "clock slew at every clock pin, revision A" \
+  make check-clock-slew LAYOUT_DEF=$pnr/final.def SPEF_DIR=build/signoff/idrija_cpr/parasitics
+step "ECO estimate for revision B on revision A's sign-off extraction (report only)" eco_estimate
+
+# revision B, the ECO on revision A's final database and sign-off extraction
+step "revision B ECO" make revb THREADS="$threads"
+step "sign-off, revision B" signoff_verdict build/checks/signoff_revb.log signoff/idrija_cpr_revb.toml -j 4
+step "equivalence of revision B to revision A" make equiv-revb
+step "floorplan and scan check, revision B" floorplan_check build/revb
+step "scan shift through every chain, revision B" make scan-shift SCAN_NETLIST=build/revb/final.v THREADS="$threads"
+step "SLVT share, hold-buffer area, outline, revision B" design_checks build/revb
+step "clock slew at every clock pin, revision B" \
+  make check-clock-slew LAYOUT_DEF=build/revb/final.def SPEF_DIR=build/signoff/idrija_cpr-revb/parasitics CHECKS_DIR=build/checks/revb
+
+# views for the GPU top level
+step "hand-off views of both revisions" make handoff THREADS="$threads"
 
 echo
 for name in "${failures[@]}"; do
