@@ -98,3 +98,13 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router
      - 10,667 (cells, after the tree)
      - `Color index path on the layout <r3_color_path.rst>`_
+   * - G1
+     - 5824f69 (netlist of ace3ae0), work tree
+     - global route only, trials on run C2's layout
+     - -484 to -26.6 (global-route estimate)
+     - not read
+     - not timed
+     - 105 to 213 tracks before, 33 to 208 after the trial fix
+     - not routed
+     - not read
+     - `Pin drift and the first bank column <g1_pin_drift.rst>`_
