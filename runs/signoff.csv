@@ -1,8 +1,17 @@
 name,figure,value
-idrija_cpr,cell_area_um2,13628.9
-idrija_cpr,core_area_um2,36151.6
-idrija_cpr,die_area_um2,37819.8
-idrija_cpr,hold_slack_ns,-0.002786
+idrija_cpr,bench_drain_cycles,256
+idrija_cpr,bench_fill_cycles,128
+idrija_cpr,bench_latency_cycles,12
+idrija_cpr,cell_area_um2,10607
+idrija_cpr,core_area_um2,30641.3
+idrija_cpr,die_area_um2,32178.6
+idrija_cpr,excepted_endpoints,1320
+idrija_cpr,exceptions,26
+idrija_cpr,hold_slack_ns,0.004795
+idrija_cpr,max_delays_ns,23
 idrija_cpr,period_ns,1
-idrija_cpr,setup_slack_ns,-0.273903
-idrija_cpr,synth_cells,72840
+idrija_cpr,power_mw,140.557
+idrija_cpr,setup_slack_ns,0.009434
+idrija_cpr,synth_cells,54595
+idrija_cpr,timed_endpoints,52959
+idrija_cpr,wire_length_um,766703

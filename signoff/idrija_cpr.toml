@@ -60,14 +60,6 @@ to = ["u_gpu_rst_sync.async_stage"]
 modes = ["func"]
 reason = "asserted asynchronously into the reset synchronizer, released after two gpu_clk edges"
 
-# the synthesized test-mode bypass of the gpu reset is a glitch-free mux (OA222) whose
-# consensus term still joins the raw pin to rst_core_n; test_mode = 0 blocks it logically
-[[crossing]]
-scheme = "other"
-from = ["gpu_rst_n"]
-modes = ["func"]
-reason = "the only path from gpu_rst_n past its synchronizer is the test-mode bypass mux into rst_core_n, whose consensus term (raw pin OR last plain stage) is masked by the term that needs the last plain stage, so with test_mode held at 0 the raw pin cannot change rst_core_n"
-
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
