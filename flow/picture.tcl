@@ -25,4 +25,4 @@ if {$routed} {
     lappend options -display_option [list Layers/$layer false]
   }
 }
-save_image -width 900 {*}$options $image_file
+save_image -width [flow_setting PICTURE_WIDTH 900] {*}$options $image_file
