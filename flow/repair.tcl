@@ -240,6 +240,7 @@ puts "clock network: [dict size $clock_nets] nets, [dict size $clock_cells] cell
 # other cell locked, routes again each net whose pins changed or whose cells changed or moved,
 # and extracts the new wires. A clock net must never be among those routed again.
 set scan_enable_held {func 0 shift 1}
+set test_mode_held {func 0 shift 1}
 set rerouted [dict create]
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
@@ -267,16 +268,17 @@ proc repair_round {round} {
   set nets_before [net_states]
   global_route -start_incremental
 
-  # scan_en is held by case analysis in both modes, and repair passes constant nets by, so its
-  # tree is repaired with the case values lifted
+  # scan_en and test_mode are held by case analysis in both modes, and repair passes constant
+  # nets by, so their trees are repaired with the case values lifted
   foreach mode $::modes {
     set_mode $mode
-    unset_case_analysis [get_ports $::scan_enable_port]
+    unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port]]
   }
   repair_design -slew_margin [flow_setting REPAIR_SLEW_MARGIN 5] -cap_margin [flow_setting REPAIR_CAP_MARGIN 5]
   foreach mode $::modes {
     set_mode $mode
     set_case_analysis [dict get $::scan_enable_held $mode] [get_ports $::scan_enable_port]
+    set_case_analysis [dict get $::test_mode_held $mode] [get_ports $::test_mode_port]
   }
   set_mode func
   flow_eco_setup [flow_setting REPAIR_SETUP_MARGIN 5]
