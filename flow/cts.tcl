@@ -52,7 +52,7 @@ if {[llength $memory_clock_pins] != 3 * 34} {
 # the 35% share that SLVT may take.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 unset_dont_use $tree_buffers
-flow_clock_tree $tree_buffers BUFx16f_ASAP7_75t_SL 60 30
+flow_clock_tree $tree_buffers BUFx16f_ASAP7_75t_SL 50 30
 set_dont_use $tree_buffers
 estimate_parasitics -placement
 
@@ -228,6 +228,15 @@ dict for {name pins} $memory_pins {
 # closest to its aim without passing it. A feed that still arrives early is padded with
 # buffers in front of the memory's own buffer, one at a time, while each brings it nearer.
 set memory_tap_reach 80.0
+
+# A tap is refused where the feed would take its tree net, or the feed's own wire, over
+# memory_tap_slew on placement estimates: sign-off's extraction read up to 14 ps more at SS on
+# such nets, against the 60 ps clock limit.
+set memory_tap_slew 50.0
+proc feed_slew {driver buffer} {
+  return [expr {max([get_property [get_pins [$driver getName]/A] slew_max],
+                    [get_property [get_pins [$buffer getName]/A] slew_max])}]
+}
 set memory_pad_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set memory_pad_index 0
 set taken {}
@@ -243,25 +252,24 @@ dict for {name feed} $memory_feed {
   set best_arrival -1e9
   # the earliest taps leave the most room for the buffers' own delay; later ones, and then taps
   # further away, are taken only where no earlier tap lies within reach
-  set candidates {}
   foreach reach [list $memory_tap_reach [expr {2 * $memory_tap_reach}] [expr {5 * $memory_tap_reach}]] {
     foreach margin {60.0 45.0 30.0 15.0} {
-      set candidates [candidate_taps $pin_x $pin_y [expr {$target - $margin}] $taken 10 $reach]
-      if {[llength $candidates] > 0} break
+      foreach tap [candidate_taps $pin_x $pin_y [expr {$target - $margin}] $taken 10 $reach] {
+        feed_memory $driver [lindex $tap 0]
+        place_on_row $driver [lindex $tap 2] [lindex $tap 3]
+        estimate_parasitics -placement
+        if {[feed_slew $driver $buffer] > $memory_tap_slew} continue
+        set arrival [memory_arrival $name]
+        set better [expr {$best eq "" || ($arrival <= $target && ($best_arrival > $target || $arrival > $best_arrival))
+                          || ($arrival > $target && $best_arrival > $target && $arrival < $best_arrival)}]
+        if {$better} {
+          set best_arrival $arrival
+          set best $tap
+        }
+      }
+      if {$best ne ""} break
     }
-    if {[llength $candidates] > 0} break
-  }
-  foreach tap $candidates {
-    feed_memory $driver [lindex $tap 0]
-    place_on_row $driver [lindex $tap 2] [lindex $tap 3]
-    estimate_parasitics -placement
-    set arrival [memory_arrival $name]
-    set better [expr {$best eq "" || ($arrival <= $target && ($best_arrival > $target || $arrival > $best_arrival))
-                      || ($arrival > $target && $best_arrival > $target && $arrival < $best_arrival)}]
-    if {$better} {
-      set best_arrival $arrival
-      set best $tap
-    }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     error "no free tree net arrives early enough at the clock pins of $name, aimed at [format %.1f $target] ps"
@@ -290,14 +298,14 @@ dict for {name feed} $memory_feed {
         set placed 1
         break
       }
-      set driver [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/A]] -filter "direction == output"]
-      remove_late_clock [get_full_name [$driver instance]]
+      set pad_driver [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/A]] -filter "direction == output"]
+      remove_late_clock [get_full_name [$pad_driver instance]]
       estimate_parasitics -placement
     }
     if {!$placed} break
     incr pads
   }
-  puts "memory clock of $name: [format %.1f [expr {$arrival - $target}]] ps from the aimed lead, $pads pad buffers"
+  puts "memory clock of $name: [format %.1f [expr {$arrival - $target}]] ps from the aimed lead, $pads pad buffers, feed slew [format %.1f [feed_slew $driver $buffer]] ps"
 }
 estimate_parasitics -placement
 global_connect
