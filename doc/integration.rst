@@ -151,8 +151,8 @@ Scan and modes
      - 1
      - Scan shift at 100 MHz on both clocks. All clock gates are open and the resets come straight from the pins.
 
-There are 20 chains. scan_in[18:0] and scan_out[18:0] are 19 gpu_clk chains of 670 or 671 flops each, and
-scan_in[19] and scan_out[19] the cfg_clk chain of 114. Each chain holds flops of one clock only, so the two
+There are 20 chains. scan_in[18:0] and scan_out[18:0] are 19 gpu_clk chains of 611 or 612 flops each, and
+scan_in[19] and scan_out[19] the cfg_clk chain of 116. Each chain holds flops of one clock only, so the two
 clocks need no phase relation during shift. The chain order is fixed by the layout and delivered with the netlist.
 
 Hand-off

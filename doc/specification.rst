@@ -520,9 +520,9 @@ Modes and scan
 Every flop except the two asynchronous-reset flops of each cpr_rst_sync is a scan flop. The chains hold one
 clock domain each, so no lockup latches are needed. The chain count was set from the first synthesis, whose
 12,736 gpu_clk flops (run S1) needed 19 chains of at most about 700. The block has 20 chains, 19 of gpu_clk
-flops on scan_in[18:0] and scan_out[18:0] and one of the 114 cfg_clk flops on bit 19. With the color index
-there are 11,618 gpu_clk scan flops (run S2), 611 or 612 a chain, and the ports stay as they are. The chains are
-stitched by location after the first global placement, and a load takes at most about 7 us at 100 MHz. cpr_icg
+flops on scan_in[18:0] and scan_out[18:0] and one of the cfg_clk flops on bit 19. With the color index there
+are 11,617 gpu_clk scan flops (run R3), 611 or 612 a chain, and 116 cfg_clk scan flops, and the ports stay as
+they are. The chains are stitched by location after the first global placement, and a load takes at most about 7 us at 100 MHz. cpr_icg
 wraps ICGx1_ASAP7_75t_R with its test enable on scan_en, which opens every gate during shift. In the RTL the
 scan ports exist and scan_out is tied low.
 
@@ -642,7 +642,10 @@ Revision B keeps revision A's clock tree and checks hold with 10 ps of uncertain
 revision A leaves 5 ps there without a fix at any of the 2,388 memory inputs (16 x 144 + 2 x 42). An arrival of
 30 ps at SS would leave about 3 ps before OCV in revision B, and the ECO would then spend most of its budget on
 memory inputs. The setup paths into the memories lose the same early arrival, which the short C6 hop and the
-store's address registers can afford. Revision A's runs check the slack at every memory input.
+store's address registers can afford. Revision A's runs check the slack at every memory input. The clock
+tree stage aims at 55 ps at SS rather than 43 ps, since the later repairs move the arrivals by up to about
+10 ps, and the gpu_clk tree is built for 50 ps of sink transition so that the memories' feeds, taken from its
+nets, keep every clock pin under 60 ps on the extracted wires (run R4).
 
 Power grid
 ----------
