@@ -30,3 +30,10 @@ proc flow_eco_hold {margin} {
   set_opt_config -keep_logic 1
   repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
 }
+
+# setup repair on a routed database that may size, buffer and restructure freely, and values a
+# slack gain over the area it costs more than the default does
+proc flow_full_setup {margin} {
+  set_opt_config -area_per_period 20
+  repair_timing -setup -setup_margin $margin
+}
