@@ -379,8 +379,12 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports [list $scan_enable_port $test_mode_port]]
 
 # repair setup, then hold
+# Setup is repaired to late_clock_margin, and registers within that margin of failing take the
+# late clock below, since the routed and extracted wires read up to about 6 ps worse on the
+# fragment input paths than the tree's estimate.
+set late_clock_margin 10.0
 # Hold is repaired with scan_en free, so the shift paths of the chains are padded too.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $late_clock_margin
 report_timing_summary $timing_report "after setup repair"
 
 # late clocks where a port budget binds
@@ -404,9 +408,9 @@ proc worst_slack_in {text} {
 
 # A late clock must keep its register within the port skew rule (5% of the period or 30 ps,
 # whichever is more, from the mean arrival of the tree's registers) at both corners, so a buffer
-# that takes it further than 10 ps inside that rule is taken out again.
+# that takes it further than 5 ps inside that rule is taken out again.
 set gpu_period [get_property [get_clocks gpu_clk] period]
-set late_clock_limit [expr {max(0.05 * $gpu_period, 30.0) - 10.0}]
+set late_clock_limit [expr {max(0.05 * $gpu_period, 30.0) - 5.0}]
 
 proc mean_register_arrival {corner} {
   set sum 0.0
@@ -431,36 +435,44 @@ set late_refused {}
 set late_registers {}
 set late_index 0
 for {set round 0} {$round < 2} {incr round} {
-  with_output_to_variable failing { report_checks -path_delay max -scenes $slow_scene -slack_max 0 -format end -group_path_count 20 -digits 1 }
+  with_output_to_variable failing { report_checks -path_delay max -scenes $slow_scene -slack_max $late_clock_margin -format end -group_path_count 20 -digits 1 }
   set delayed 0
   foreach line [split $failing \n] {
     if {![regexp {^(\S+)/D \(} $line -> register]} continue
     with_output_to_variable outgoing { report_checks -path_delay max -scenes $slow_scene -from [get_cells [escaped $register]] -format end -group_path_count 1 -digits 1 }
     if {[worst_slack_in $outgoing] < 100.0} continue
     set clock_pin [get_pins [escaped $register]/CLK]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin \
-      -buffer_name late_clock_$late_index -net_name late_clock_net_$late_index
-    estimate_parasitics -placement
-    set offset 0.0
-    dict for {corner mean} $mean_arrival {
-      set offset [expr {max($offset, abs([clock_arrival $clock_pin $corner] - $mean))}]
-    }
-    if {$offset > $late_clock_limit} {
+    # the slowest buffer that keeps the register within the rule, from about 25 ps down to 12 ps
+    set kept 0
+    foreach late_cell {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
+      insert_buffer -buffer_cell $late_cell -load_pins $clock_pin \
+        -buffer_name late_clock_$late_index -net_name late_clock_net_$late_index
+      incr late_index
+      estimate_parasitics -placement
+      set offset 0.0
+      dict for {corner mean} $mean_arrival {
+        set offset [expr {max($offset, abs([clock_arrival $clock_pin $corner] - $mean))}]
+      }
+      if {$offset <= $late_clock_limit} {
+        set kept 1
+        break
+      }
       # the buffer's name has a number appended, so it is found as the driver of the clock pin
       set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
       remove_late_clock [get_full_name [$driver instance]]
+      estimate_parasitics -placement
+    }
+    if {!$kept} {
       lappend late_refused "$register ([format %.1f $offset] ps)"
-      incr late_index
       continue
     }
     lappend late_registers $register
-    incr late_index
     incr delayed
   }
   if {$delayed == 0} break
   flow_legalize
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $late_clock_margin
 }
 set out [open $timing_report a]
 puts $out "late clocks: [lsort -unique $late_registers]"

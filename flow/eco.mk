@@ -3,13 +3,14 @@
 REPAIR_THREADS := 4
 REPAIR_SHIFT_SDC ?= constraints/shift.sdc
 
-$(eval $(call stamp,pnr_repair,flow/repair.tcl tools/pnr_hooks.tcl $(PNR_SDC) $(REPAIR_SHIFT_SDC)))
+$(eval $(call stamp,pnr_repair,flow/eco.mk flow/repair.tcl tools/pnr_hooks.tcl $(PNR_SDC) $(REPAIR_SHIFT_SDC)))
 
 # revision A, stage 8: the finish stage starts from the repaired database
 FINISH_INPUT := $(PNR_DIR)/8_repair.odb
 
 $(PNR_DIR)/8_repair.odb $(PNR_DIR)/8_repair.def: PNR_ENV += REPAIR_THREADS=$(REPAIR_THREADS) \
-	REPAIR_INPUT=$(PNR_DIR)/7_route.odb REPAIR_OUTPUT=$(PNR_DIR)/8_repair SHIFT_SDC_FILE=$(REPAIR_SHIFT_SDC)
+	REPAIR_INPUT=$(PNR_DIR)/7_route.odb REPAIR_OUTPUT=$(PNR_DIR)/8_repair SHIFT_SDC_FILE=$(REPAIR_SHIFT_SDC) \
+	REPAIR_SETUP_STYLE=full REPAIR_SETUP_MARGIN=2
 $(PNR_DIR)/8_repair.odb $(PNR_DIR)/8_repair.def &: $(PNR_DIR)/7_route.odb $(BUILD)/stamps/pnr_settings.sha $(BUILD)/stamps/pnr_repair.sha
 	$(call pnr_stage,repair)
 	cat $(PNR_DIR)/reports/repair_timing.rpt $(PNR_DIR)/reports/repair_count.rpt

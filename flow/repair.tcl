@@ -281,7 +281,13 @@ proc repair_round {round} {
     set_case_analysis [dict get $::test_mode_held $mode] [get_ports $::test_mode_port]
   }
   set_mode func
-  flow_eco_setup [flow_setting REPAIR_SETUP_MARGIN 5]
+  # Revision A's own stage may restructure and move cells on a failing path; the ECO keeps the
+  # logic and lets only new and resized cells move.
+  if {[flow_setting REPAIR_SETUP_STYLE eco] eq "full"} {
+    flow_full_setup [flow_setting REPAIR_SETUP_MARGIN 5]
+  } else {
+    flow_eco_setup [flow_setting REPAIR_SETUP_MARGIN 5]
+  }
   flow_eco_hold [flow_setting REPAIR_HOLD_MARGIN 1]
   step_done "round $round, repairs"
   report_state "round $round, after the repairs, new and changed nets estimated"
