@@ -5,6 +5,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+
+# RECORD=1 writes the run's main figures to runs/signoff.csv, for a run after a change that moves them
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 pnr=build/pnr
 passed=0
 failed=0
@@ -53,7 +59,7 @@ mkdir -p build/checks
 
 # revision A
 # the sign-off command reads at most 4 cores, since a whole run needs most of the memory
-step "sign-off, revision A" signoff_verdict build/checks/signoff.log signoff/idrija_cpr.toml -j 4
+step "sign-off, revision A" signoff_verdict build/checks/signoff.log signoff/idrija_cpr.toml -j 4 "${record[@]}"
 step "floorplan and scan check, revision A" floorplan_check $pnr
 step "scan shift through every chain, revision A" make scan-shift SCAN_NETLIST=$pnr/final.v THREADS="$threads"
 step "four-state reset check, synthesized netlist" make reset-x-check
@@ -64,7 +70,7 @@ step "ECO estimate for revision B on revision A's sign-off extraction (report on
 
 # revision B, the ECO on revision A's final database and sign-off extraction
 step "revision B ECO" make revb THREADS="$threads"
-step "sign-off, revision B" signoff_verdict build/checks/signoff_revb.log signoff/idrija_cpr_revb.toml -j 4
+step "sign-off, revision B" signoff_verdict build/checks/signoff_revb.log signoff/idrija_cpr_revb.toml -j 4 "${record[@]}"
 step "equivalence of revision B to revision A" make equiv-revb
 step "floorplan and scan check, revision B" floorplan_check build/revb
 step "scan shift through every chain, revision B" make scan-shift SCAN_NETLIST=build/revb/final.v THREADS="$threads"
