@@ -30,10 +30,12 @@ REVB_SPEF_DIR := $(BUILD)/signoff/$(TOP)/parasitics
 REVB_SPEF := $(foreach corner,SS TT FF,$(REVB_SPEF_DIR)/$(corner).spef)
 REVB_PATCH := eco/revb_constraints.patch
 
-# The ECO's own repairs aim 15% under the 100 ps limit and 3 ps over the hold limit, since the
-# rerouted wires of a first try ended up to 5.5 ps over the transition limit on 18 pins.
+# The ECO's repairs aim 10% under the 100 ps limit, since the rerouted wires of a first try ended
+# up to 5.5 ps over it, and 5 ps over the hold limit. A second round repairs on the rerouted
+# wires, where two fragment input ends read -3.3 ps of hold after the first (run E2).
 REVB_SLEW_MARGIN := 10
-REVB_HOLD_MARGIN := 1
+REVB_HOLD_MARGIN := 5
+REVB_ROUNDS := 2
 REVB_SDC_SOURCES := $(PNR_SDC) $(REPAIR_SHIFT_SDC)
 
 .PHONY: revb revb-inputs
@@ -55,7 +57,7 @@ $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_DIR := $(RE
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_SDC := $(REVB_DIR)/constraints/func.sdc
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_ENV += REPAIR_THREADS=$(REPAIR_THREADS) \
 	REPAIR_INPUT=$(REVB_START) REPAIR_OUTPUT=$(REVB_DIR)/final REPAIR_REPORT=eco \
-	REPAIR_SLEW_MARGIN=$(REVB_SLEW_MARGIN) REPAIR_HOLD_MARGIN=$(REVB_HOLD_MARGIN) \
+	REPAIR_SLEW_MARGIN=$(REVB_SLEW_MARGIN) REPAIR_HOLD_MARGIN=$(REVB_HOLD_MARGIN) REPAIR_ROUNDS=$(REVB_ROUNDS) \
 	SHIFT_SDC_FILE=$(REVB_DIR)/constraints/shift.sdc SPEF_DIR=$(REVB_SPEF_DIR)
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v &: $(REVB_DIR)/constraints/func.sdc $(REVB_DIR)/constraints/shift.sdc
 	$(call pnr_stage,repair)

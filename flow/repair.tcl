@@ -263,6 +263,31 @@ proc net_states {} {
   return $states
 }
 
+# hold ends that the repair leaves, where the data arrives through a fan-out that it will not
+# delay as a whole, take a delay cell at their own data pin if setup there has room
+set hold_pad_index 0
+proc pad_hold_ends {margin} {
+  set fast_scenes [lsearch -all -inline $::scenes *_FF]
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes $fast_scenes -slack_max $margin -group_path_count 200 -format end -digits 1
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/(?:D|SI)) \(} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  foreach pin [lsort -unique $pins] {
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+    with_output_to_variable setup { report_checks -path_delay max -to $sta_pin -format end -digits 1 }
+    if {![regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $setup -> setup_slack] || $setup_slack < 100.0} continue
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $sta_pin \
+      -buffer_name hold_pad_$::hold_pad_index -net_name hold_pad_net_$::hold_pad_index
+    incr ::hold_pad_index
+  }
+  puts "hold ends padded at their data pin: $::hold_pad_index"
+}
+
 proc repair_round {round} {
   set cells_before [cell_states]
   set nets_before [net_states]
@@ -289,6 +314,7 @@ proc repair_round {round} {
     flow_eco_setup [flow_setting REPAIR_SETUP_MARGIN 5]
   }
   flow_eco_hold [flow_setting REPAIR_HOLD_MARGIN 1]
+  pad_hold_ends [flow_setting REPAIR_HOLD_MARGIN 1]
   step_done "round $round, repairs"
   report_state "round $round, after the repairs, new and changed nets estimated"
 
