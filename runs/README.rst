@@ -108,3 +108,43 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - not routed
      - not read
      - `Pin drift and the first bank column <g1_pin_drift.rst>`_
+   * - C3
+     - 913763e
+     - GDS, whole sign-off of revision A (recorded)
+     - +9.4 (sign-off)
+     - 0
+     - +4.8 at FF
+     - 2 tracks (global route)
+     - 0 router, 0 in drc
+     - 10,607 (cells)
+     - `Whole sign-off of revision A <c3_revision_a_signoff.rst>`_
+   * - E1
+     - ff231b1
+     - revision B ECO on C3's layout, whole sign-off of revision B (recorded)
+     - +11.3 (sign-off)
+     - 0
+     - +1.4 at FF (10 ps uncertainty)
+     - not read
+     - 0 router
+     - 10,637 (cells)
+     - `Revision B ECO on run C3's layout <e1_eco_tries.rst>`_
+   * - R4
+     - e8a8168
+     - GDS, sign-off slack and electrical, own clock slew check
+     - +17.7 (sign-off)
+     - 0
+     - +4.6 at FF
+     - 2 tracks (global route)
+     - 0 router
+     - not read
+     - `Clock slew of the memory feeds and the fragment input paths <r4_clock_slew_and_port_paths.rst>`_
+   * - E2
+     - f9f5bf8
+     - revision B ECO on R4's layout, stage reports only
+     - +8.2 (stage extraction)
+     - 0
+     - +5.1 at FF (10 ps uncertainty)
+     - not read
+     - 0 router
+     - not read
+     - `Revision B ECO on run R4's layout <e2_eco_on_r4.rst>`_
