@@ -2,7 +2,7 @@ Idrija-CPR integration notes
 ============================
 
 Idrija-CPR is delivered as a flat hard block, idrija_cpr, placed once per shader core (eight times in the GPU).
-Its die is 177.98 x 212.49 um (core 173.66 x 208.17 um), taller than wide. The fragment link enters
+Its die is 164.16 x 196.29 um (core 159.84 x 191.97 um), taller than wide. The fragment link enters
 on the west edge, the store link leaves on the east edge, the rate link and register port are on the south
 edge, and clock, reset and scan pins are on the north edge. The 30 x 30 um north-east corner is left free for
 the GPU's clock PLL. Ports, registers and their behaviour are specified in the Idrija-CPR interface

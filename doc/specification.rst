@@ -532,9 +532,8 @@ Floorplan
 The outline comes from a starting utilization of 46%, counting standard cells at the size of their scan twins
 and the macros over the core area. The macros take 16 x 8.36 x 33.6 + 2 x 8.36 x 42.0 = 4,494 + 702 =
 5,197 um2. The core is taller than wide, height/width 1.20, because the east edge carries 515 pins and four
-stacked banks below the keep-out. The figures below are measured in runs S1 and P1, and the core's sides are
-snapped to the site width and the row height. Both runs were made with 32-bit slot colors, before the color
-index, so the outline rests on that larger netlist.
+stacked banks below the keep-out. The core's sides are snapped to the site width and the row height. The
+figures below are from the release run (C4), on the color index netlist.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -543,30 +542,30 @@ index, so the outline rests on that larger netlist.
      - Figure
      - Derivation
    * - Cells after synthesis
-     - 73,464 cells, 10,505 um2
-     - run S1, 15,596 um2 with the memories
+     - 54,706 cells, 13,153 um2 with the memories
+     - run C4
    * - Cells at scan-twin size
-     - 11,441 um2
-     - run P1
+     - 8,918 um2
+     - run C4, on the scan netlist before placement
    * - Core
-     - 173.66 x 208.17 um
-     - (11,441 + 5,197) / 0.46 = 36,170 um2 at height/width 1.20, snapped
+     - 159.84 x 191.97 um
+     - (8,918 + 5,197) / 0.46 = 30,685 um2 at height/width 1.20, snapped
    * - Die
-     - 177.98 x 212.49 um
-     - core with a margin of 2.16 um on each side
+     - 164.16 x 196.29 um
+     - core with a margin of 2.16 um on each side, 32,223 um2
 
 The floorplan follows the data flow from west to east.
 
 - Fragment input, skid and rate lookup sit along the west edge, and the expander, the C3 and C4 registers of
-  the crossbar and the merge in the centre. The centre's density is capped at about 60% so that the buffers of
-  later hold and slew fixes fit there.
+  the crossbar and the merge in the centre. The centre's density is capped at 80% so that the buffers of
+  later hold and slew fixes fit there (at 60% the crossbar and merge spread over the bank field).
 - Tile memory fills the east half as two double columns. Each double column is two columns of four banks
   facing a shared logic channel of 15.12 um, with the west column in MY (pins east) and the east column in R0
   (pins west). Column k from the west holds banks 4k to 4k+3. The write registers with their lane selectors,
   the read registers and hold cells sit in the channels, and each channel holds the C5 color copies of its two
   columns at mid-height. A double column is 2 x 8.36 + 15.12 = 31.84 um wide, and the two stand back to back
   with a blocked gap of 1.08 um. The field is four banks high at a pitch of 34.56 um,
-  3 x 34.56 + 33.6 = 137.28 um, and ends at 178.32 um, below the keep-out's lower edge at 182.49 um.
+  3 x 34.56 + 33.6 = 137.28 um, and ends at 163.20 um, below the keep-out's lower edge at 166.29 um.
 - A strip of 15.12 um along the east edge holds the store output buffer. The field and the strip take
   2 x 31.84 + 1.08 + 15.12 = 79.9 um of the width.
 - The rate memories stand upright near the south edge, west of centre, facing each other across the rate
@@ -576,7 +575,7 @@ The floorplan follows the data flow from west to east.
 - Macros are placed only in R0 or MY, on the placement grid. Every channel beside a macro is at least 14 um
   wide or fully blocked, because narrower rows get no tap cells.
 
-.. list-table:: Pins by edge (run P1)
+.. list-table:: Pins by edge (run C4)
    :header-rows: 1
 
    * - Edge
@@ -587,23 +586,23 @@ The floorplan follows the data flow from west to east.
    * - West
      - ``frag_`` (420 inputs and frag_ready)
      - 421
-     - 0.8 to 211.5
-     - 0.50
+     - 0.8 to 195.4
+     - 0.46
    * - East
      - store_valid, store_last, store_data, store_ready
      - 515
-     - 51.3 to 150.3, below the keep-out
-     - 0.19
+     - 20.3 to 125.3, below the keep-out
+     - 0.20
    * - South
      - ``rate_``, ``reg_``, cfg_clk, cfg_rst_n
      - 203
-     - 19.4 to 59.8
-     - 0.20
+     - 12.3 to 64.4
+     - 0.26
    * - North
      - gpu_clk, gpu_rst_n, scan_en, test_mode, scan_in, scan_out
-     - 38
-     - 2.2 to 145.9, west of the keep-out
-     - 3.9
+     - 44
+     - 2.2 to 132.1, west of the keep-out
+     - 3.0
 
 Pins lie on M4 on the east and west edges and on M5 on the north and south edges.
 
