@@ -160,8 +160,8 @@ Hand-off
 
 Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
 an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
-equivalent to revision A. The ECO touched XXXX instances (to be filled in from the ECO run), against a limit of 3%
-of the instances (about 2,200).
+equivalent to revision A. The ECO touched 1,945 of revision A's 72,468 placed cells (2.68%), against a limit of
+3%: it added 759 cells, resized 998 and moved 188 to legalize, and removed none (run C4).
 
 ``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
 ``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. The views are
@@ -200,10 +200,10 @@ revision's views are written to ``reports/`` in its folder.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The abstract is 177.984 x 212.49 um. Its 1,183 signal pins lie on the die edges given in the pin table above, on
+The abstract is 164.16 x 196.29 um. Its 1,183 signal pins lie on the die edges given in the pin table above, on
 M4 on the west and east edges (421 and 515 pins) and on M5 on the south and north edges (203 and 44 pins). VDD and
 VSS are eleven M9 straps each. Every layer that the block uses (M1 to M9 and the threshold-voltage layers) is
-blocked over the whole die except the keep-out, which runs from (147.984, 182.49) to the north-east corner and holds
+blocked over the whole die except the keep-out, which runs from (134.16, 166.29) to the north-east corner and holds
 no pin and no obstruction on any layer. The macro's size is the full rectangle, and the top must allow the PLL to
 overlap that corner. The abstracts of the two revisions must be the same, and make compares them when it builds
 revision B.
@@ -216,7 +216,7 @@ block's pins earlier than its own registers by that arrival, so that registers o
 same edge. The timing views carry each clock's insertion (the earliest and latest clock path inside the block), and
 their port arcs count from the clock pin and include it.
 
-The figures below are those of revision A in run C2. They are taken with an ideal edge at the clock pin, inputs
+The figures below are those of revision A in run C4 (revision B's are the same within 1 ps). They are taken with an ideal edge at the clock pin, inputs
 driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revision's own figures to
 ``reports/views.rpt``.
 
@@ -231,26 +231,26 @@ driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revis
      - store_data clock-to-output
      - frag_valid setup, hold
    * - SS
-     - 255.3 ps
-     - 155.7 to 297.8 ps
-     - 38.5 ps
-     - 36.5 to 40.8 ps
-     - 374.6 to 501.6 ps
-     - 189.4 ps, 130.2 ps
+     - 258.3 ps
+     - 165.2 to 291.6 ps
+     - 38.7 ps
+     - 36.5 to 40.6 ps
+     - 383.5 to 564.0 ps
+     - 139.5 ps, 195.2 ps
    * - TT
-     - 196.5 ps
-     - 122.9 to 231.6 ps
-     - 30.4 ps
-     - 28.6 to 32.3 ps
-     - 275.9 to 359.9 ps
-     - 113.9 ps, 117.2 ps
+     - 199.9 ps
+     - 128.0 to 222.9 ps
+     - 30.6 ps
+     - 28.9 to 32.0 ps
+     - 285.1 to 404.3 ps
+     - 80.6 ps, 158.5 ps
    * - FF
-     - 165.4 ps
-     - 105.6 to 196.0 ps
-     - 26.1 ps
-     - 24.4 to 27.9 ps
-     - 221.1 to 280.8 ps
-     - 67.4 ps, 111.3 ps
+     - 169.5 ps
+     - 102.6 to 186.1 ps
+     - 26.4 ps
+     - 24.9 to 27.6 ps
+     - 232.0 to 317.0 ps
+     - 44.1 ps, 136.9 ps
 
 The hold times at the pin are long because the input registers see the clock only after the insertion. Data
 launched by top registers that are clocked at the mean arrival, with the budgets' minimum input delay of 0, meets
@@ -259,8 +259,8 @@ them.
 No port arc passes through a memory, and the port figures do not depend on the memories' models. The earliest
 gpu_clk insertion is at the bank memories' clock pins, which are hung early on the tree, and every internal path
 into or out of a memory is timed on the memories' typical-only models derated by 10%. Those figures are estimates,
-and the views include them in each clock's minimum period. Revision A's views also carry its open setup miss at SS
-as a minimum gpu_clk period of 1,274 ps (890 ps at TT and 691 ps at FF).
+and the views include them in each clock's minimum period. In the view sessions the worst setup slack is +19.7 ps
+at SS, +166.9 ps at TT and +238.6 ps at FF.
 
 Every data input that the block reads has a setup and a hold arc, and gpu_rst_n and cfg_rst_n have a setup arc
 only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
@@ -275,8 +275,8 @@ func.sdc and shift.sdc hold the block's own constraints with every figure resolv
 sign-off command's port budget procedures. Each port delay refers to one register clock pin whose arrival stands for the mean
 register arrival at SS, TT and FF, and the first lines of each file name that pin and its distance from the mean.
 In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. shift.sdc
-therefore refers to a register that no clock gate drives (2.4 ps from the mean in revision A). For the same reason
-OpenSTA leaves the endpoints behind the clock gates untimed in shift mode (19,320 in revision A), with these files
+therefore refers to a register that no clock gate drives (0.8 ps from the mean in revision A, run C4). For the same
+reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode, with these files
 as with the project's own. The timing views were written from a copy of func.sdc that leaves the clock ports
 without a driving cell.
 

@@ -717,6 +717,15 @@ least 18 fF of wire and 4 fF of pins even from mid-column. One RVT BUFx4 at SS t
 45,000 cells. The color copy nets are therefore built to 100 ps in revision A, and every other net keeps
 ordinary repair margins rather than revision B's figures.
 
+The ECO (make revb) starts from revision A's final database and the sign-off extraction of each corner, with
+revision B's constraints. It keeps the clock tree, the macros, the pins and every unchanged cell in place,
+repairs transition 10% under 100 ps and hold 5 ps over its limit at SS and FF, legalizes only the new and
+resized cells, routes again only the nets whose pins changed, and repeats once on the rerouted wires. In the
+release run (C4) it added 759 cells, resized 998 and moved 188 to legalize, 1,945 of revision A's 72,468
+placed cells (2.68%). The estimate that each revision A run reports counts one instance for each data net over
+100 ps at SS and each hold end under 10 ps at FF, and read 2,238 (3.09%) for the same layout, since one
+repair often serves several of them.
+
 Verification
 ------------
 

@@ -148,3 +148,13 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router
      - not read
      - `Revision B ECO on run R4's layout <e2_eco_on_r4.rst>`_
+   * - C4
+     - 5e916cf
+     - GDS of both revisions, whole sign-off of both, own checks, hand-off (make signoff, recorded)
+     - +17.7 (A), +14.8 (B)
+     - 0
+     - +4.6 at FF (A, 5 ps; B, 10 ps)
+     - 2 tracks (global route)
+     - 0 router, 0 in drc
+     - 10,656 (A), 10,713 (B)
+     - `Release run <c4_release.rst>`_
