@@ -63,4 +63,6 @@ The ECO estimate on revision A's sign-off extraction, which counts one instance 
 over 100 ps at SS and each hold end under 10 ps at FF, read 571 nets and 1,667 ends, 2,238
 instances (3.09%), against the ECO's 1,945. The worst path into the banks beside the keep-out is
 named in run R3; the layout of this run was not searched for it again. The release bars
-(`signoff run --release`) ran separately on this build (README).
+(`signoff run --release` on each configuration, on this build) then gave SIGNOFF PASS for
+revision A (29 checks) and revision B (30 checks), the record check passing against the figures
+that this run wrote.

@@ -19,7 +19,7 @@ the keep-out in the north-east corner, and the signal wires on M2 to M7.
 
 ## Status
 
-Release 1.0. Both revisions are signed off: `make signoff` on a clean checkout of commit 5e916cf (run C4; the release commit adds only documents, run records and the recorded figures) gave SIGNOFF PASS for revision A (28 checks passed) and SIGNOFF PASS for revision B (29 checks passed), in the same outline and pins, and all 13 of the project's own checks and steps passed. It took 5,584 s (93 minutes) with eight threads for the flow and four for each sign-off run. `signoff run --release` on both configurations: running at the time of this commit; the next commit gives its verdict. The figures below come from that run unless the last column names another.
+Release 1.0. Both revisions are signed off: `make signoff` on a clean checkout of commit 5e916cf (run C4; the release commit adds only documents, run records and the recorded figures) gave SIGNOFF PASS for revision A (28 checks passed) and SIGNOFF PASS for revision B (29 checks passed), in the same outline and pins, and all 13 of the project's own checks and steps passed. It took 5,584 s (93 minutes) with eight threads for the flow and four for each sign-off run. `signoff run --release` on the same build then gave SIGNOFF PASS for revision A (29 checks, the record check among them) and SIGNOFF PASS for revision B (30 checks). The figures below come from that run unless the last column names another.
 
 What stays open, each written down in the records: seven mutants survive that no test kills and none is proved equal (tb/README.rst); the global route ends with 2 tracks of overflow at single gcell edges, which detailed routing clears (runs R3, G1); the floorplan places the pins from the netlist alone (run G1); the ECO estimate of each revision A run reads 3.09% against the ECO's actual 2.68% (run C4); the worst clock pin reads 59.0 ps at SS, 1 ps under its limit; and the memories' figures rest on their typical-only views and are estimates. signoff/pending is empty.
 
