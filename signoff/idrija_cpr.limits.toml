@@ -96,7 +96,7 @@ max = 128
 figure = "bench_drain_cycles"
 max = 256
 
-# outline from the 46% start utilization, at most
+# the outline of release 1.0 (164.16 x 196.29 um, from the 46% start utilization), at most
 [[goal]]
 figure = "die_area_um2"
-max = 37820
+max = 32230
