@@ -22,7 +22,7 @@ proc dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# outline from the scan netlist, so flops count at their scan twin's area
+# start utilization of the fixed outline, with flops at their scan twin's area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,16 +38,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$core_width_step * round(sqrt($core_area / $core_aspect) / $core_width_step)}]
-set core_height [expr {$core_height_step * round($core_area / $core_width / $core_height_step)}]
 
+set die_urx $die_width
+set die_ury $die_height
 set core_llx $core_margin
 set core_lly $core_margin
-set core_urx [expr {$core_margin + $core_width}]
-set core_ury [expr {$core_margin + $core_height}]
-set die_urx [expr {$core_urx + $core_margin}]
-set die_ury [expr {$core_ury + $core_margin}]
+set core_urx [expr {$die_urx - $core_margin}]
+set core_ury [expr {$die_ury - $core_margin}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]
+if {$utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
+  error "the netlist fills [format %.2f $utilization] % of the fixed core, outside $utilization_range %"
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [um $die_urx] [um $die_ury]] \
@@ -207,33 +210,12 @@ create_blockage -max_density $centre_density_cap \
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $row_halo -halo_width_y $row_halo
 
-# pins by edge, none in the keep-out
-proc port_names {args} {
-  set names {}
-  foreach pattern $args {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-
-set north_end [expr {$keepout_llx - 2.0}]
-set_io_pin_constraint -pin_names [port_names frag_*] -region left:*
-set_io_pin_constraint -pin_names [port_names store_*] -region right:[um $core_lly]-[um [expr {$keepout_lly - 1.0}]]
-set_io_pin_constraint -pin_names [port_names rate_*] \
-  -region bottom:[um [expr {$rate_x(0) - 4.0}]]-[um [expr {$rate_x(1) + $rate_width + 4.0}]]
-set_io_pin_constraint -pin_names [port_names reg_* cfg_clk cfg_rst_n] \
-  -region bottom:[um $core_llx]-[um [expr {$rate_x(0) - 4.0}]]
-set_io_pin_constraint -pin_names [port_names gpu_clk] -region top:[um [expr {$north_end - 10.0}]]-[um $north_end]
-set_io_pin_constraint -pin_names [port_names gpu_rst_n scan_* test_mode] -region top:[um $core_llx]-[um $north_end]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude top:[um $keepout_llx]-[um $die_urx] -exclude right:[um $keepout_lly]-[um $die_ury]
+source [file join [file dirname [info script]] pins.tcl]
 
 set report [open $reports_dir/floorplan.rpt w]
 puts $report "die [um $die_urx] x [um $die_ury] um, core [um $core_width] x [um $core_height] um"
 puts $report "cells [um $cell_area] um2 with scan twins, macros [um $macro_area] um2"
-puts $report "utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]] %"
+puts $report "start utilization [format %.2f $utilization] %, allowed $utilization_range %"
 puts $report "bank field x [um $column_x(0)] to [um [expr {$column_x(3) + $bank_width}]], y [um $field_y] to [um $field_top]"
 puts $report "keep-out from x [um $keepout_llx] y [um $keepout_lly]"
 close $report

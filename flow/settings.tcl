@@ -63,11 +63,12 @@ set pin_layer_vertical M5
 set supply_top_layer M9
 
 # floorplan
-set core_utilization 0.46
-set core_aspect 1.20
+# The outline is release 1.0's, which came from 46% at height/width 1.20, and the pins stand
+# on it, so it is fixed. A netlist that no longer fits it at 45% to 47% stops the floorplan.
+set die_width 164.16
+set die_height 196.29
 set core_margin 2.16
-set core_width_step 0.216
-set core_height_step 0.27
+set utilization_range {45.0 47.0}
 set keepout_size 30.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 

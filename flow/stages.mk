@@ -6,7 +6,7 @@ PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR_DIR) NUM_
 OPENROAD ?= openroad
 
 $(eval $(call stamp,pnr_settings,flow/settings.tcl))
-$(eval $(call stamp,pnr_floorplan,flow/floorplan.tcl))
+$(eval $(call stamp,pnr_floorplan,flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call stamp,pnr_scan,flow/scan_swap.tcl))
 $(eval $(call stamp,pnr_pdn,flow/pdn.tcl))
 $(eval $(call stamp,pnr_place,flow/place.tcl $(PNR_SDC)))
@@ -17,7 +17,7 @@ define pnr_stage
 	$(PNR_ENV) $(PNR) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_NETLIST) $(BUILD)/stamps/pnr_settings.sha $(BUILD)/stamps/pnr_floorplan.sha
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/pins.csv &: $(PNR_NETLIST) $(BUILD)/stamps/pnr_settings.sha $(BUILD)/stamps/pnr_floorplan.sha
 	$(call pnr_stage,floorplan)
 	cat $(PNR_DIR)/reports/floorplan.rpt
 

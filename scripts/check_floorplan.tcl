@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set placed_def [flow_setting PLACED_DEF $results_dir/4_place.def]
+set pin_list [flow_setting PIN_LIST doc/pins.csv]
 set scan_def [flow_setting SCAN_DEF $results_dir/2_scan.def]
 
 # targets of the specification
-set target_utilization 46.0
-set utilization_tolerance 0.5
+set target_die {164.16 196.29}
+set target_utilization_range {45.0 47.0}
 set aspect_range {1.15 1.25}
 set target_keepout 30.0
 set target_channel 14.0
@@ -25,6 +26,8 @@ set pin_edges {
   cfg_rst_n south
   gpu_clk north
   gpu_rst_n north
+  {scan_in\[19\]} south
+  {scan_out\[19\]} south
   scan_* north
   test_mode north
 }
@@ -38,7 +41,7 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-foreach file [list $placed_def $scan_def] {
+foreach file [list $placed_def $scan_def $pin_list] {
   if {![file readable $file]} {
     puts "FAIL cannot read $file"
     exit 1
@@ -111,11 +114,11 @@ proc union_covers {boxes inner} {
 
 # settings
 set before $failures
-if {$core_utilization != $target_utilization / 100} {
-  fail "settings: core utilization $core_utilization, target [expr {$target_utilization / 100}]"
+if {[list $die_width $die_height] != $target_die} {
+  fail "settings: die $die_width x $die_height um, not [join $target_die { x }] um"
 }
-if {$core_aspect < [lindex $aspect_range 0] || $core_aspect > [lindex $aspect_range 1]} {
-  fail "settings: aspect ratio $core_aspect outside $aspect_range"
+if {$utilization_range != $target_utilization_range} {
+  fail "settings: utilization range $utilization_range %, not $target_utilization_range %"
 }
 if {$keepout_size != $target_keepout} {
   fail "settings: keep-out $keepout_size um, target $target_keepout um"
@@ -149,6 +152,9 @@ set die [box_of [$block getDieArea]]
 set core [box_of [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
+if {[list [um [expr {$die_x1 - $die_x0}]] [um [expr {$die_y1 - $die_y0}]]] != [lmap value $target_die {format %.2f $value}]} {
+  fail "outline: die [um [expr {$die_x1 - $die_x0}]] x [um [expr {$die_y1 - $die_y0}]] um, not the fixed [join $target_die { x }] um"
+}
 foreach {name box} [list die $die core $core] {
   lassign $box x0 y0 x1 y1
   set aspect [expr {double($y1 - $y0) / ($x1 - $x0)}]
@@ -189,8 +195,8 @@ if {$scan_die ne $die} {
 }
 set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100 * $area / $core_area}]
-if {$counted == 0 || abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail "utilization: [format %.2f $utilization] % of the core before placement, target $target_utilization +- $utilization_tolerance"
+if {$counted == 0 || $utilization < [lindex $target_utilization_range 0] || $utilization > [lindex $target_utilization_range 1]} {
+  fail "utilization: [format %.2f $utilization] % of the core before placement, outside $target_utilization_range %"
 } elseif {$failures == $before} {
   pass "utilization: [format %.2f $utilization] % of the core before placement ($counted cells and macros)"
 }
@@ -293,6 +299,75 @@ if {[llength $misplaced] > 0} {
   fail "pins: [llength $misplaced] misplaced, such as [lrange $misplaced 0 4]"
 } else {
   pass "pins: [llength [$block getBTerms]] ports on the edges of the specification, signals on M1 to M7"
+}
+
+# pins in the designed order: every bus in bit order along its edge, from the south or west
+set along [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [expr {[$box xMin] <= $die_x0 ? "west" : [$box xMax] >= $die_x1 ? "east" : [$box yMin] <= $die_y0 ? "south" : "north"}]
+  dict set centre [$bterm getName] [list $edge [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] $x $y]
+  if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+    dict lappend along "$bus $edge" [list $bit [expr {$edge in {west east} ? $y : $x}]]
+  }
+}
+set disorder {}
+dict for {key bits} $along {
+  set previous ""
+  foreach entry [lsort -integer -index 0 $bits] {
+    lassign $entry bit position
+    if {$previous ne "" && $position <= $previous} {
+      lappend disorder "[lindex $key 0]\[$bit\] on the [lindex $key 1] edge"
+    }
+    set previous $position
+  }
+}
+if {[llength $disorder] > 0} {
+  fail "pin order: [llength $disorder] bits out of bit order, such as [lrange $disorder 0 4]"
+} else {
+  pass "pin order: [dict size $along] buses in bit order along their edges"
+}
+
+# pins where the committed pin list puts them, within 1 nm
+set listed [dict create]
+set unparsed {}
+set channel [open $pin_list]
+while {[gets $channel line] >= 0} {
+  if {[string match #* $line] || $line eq "port,edge,layer,x_um,y_um"} continue
+  if {[regexp {^([^,]+),(west|east|south|north),(M\d),(-?[0-9.]+),(-?[0-9.]+)$} $line -> name edge layer x y]} {
+    dict set listed $name [list $edge $layer $x $y]
+  } else {
+    lappend unparsed $line
+  }
+}
+close $channel
+set moved {}
+foreach name [dict keys $centre] {
+  if {![dict exists $listed $name]} {
+    lappend moved "$name is not in the list"
+    continue
+  }
+  lassign [dict get $centre $name] edge box x y
+  lassign [dict get $listed $name] listed_edge listed_layer listed_x listed_y
+  if {$edge ne $listed_edge || [[$box getTechLayer] getName] ne $listed_layer
+      || abs($x - $listed_x * $dbu) > 1 || abs($y - $listed_y * $dbu) > 1} {
+    lappend moved "$name at [um $x] [um $y] on the $edge edge, listed at $listed_x $listed_y on the $listed_edge edge"
+  }
+}
+foreach name [dict keys $listed] {
+  if {![dict exists $centre $name]} {
+    lappend moved "$name is listed but not a port"
+  }
+}
+if {[llength $unparsed] > 0} {
+  fail "pin list: [llength $unparsed] lines of $pin_list not understood, such as [lindex $unparsed 0]"
+} elseif {[llength $moved] > 0} {
+  fail "pin list: [llength $moved] pins differ from $pin_list, such as [lrange $moved 0 2]"
+} else {
+  pass "pin list: all [dict size $centre] pins where $pin_list puts them"
 }
 
 # macros: count, orientation, placement grid, inside the core, no overlap
