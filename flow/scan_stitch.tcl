@@ -221,36 +221,58 @@ proc serpentine {units downwards} {
   return $order
 }
 
-# one region: down its west half and up its east half, so both ends lie on its north side
-proc region_order {units} {
+# one region, in two halves side by side: away from the pins' edge over the half nearer scan_in
+# and back over the other, so that both ends lie next to the chain's pins
+proc pin_location {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc region_order {units index} {
+  lassign [pin_location "scan_in\[$index\]"] in_x in_y
+  lassign [pin_location "scan_out\[$index\]"] out_x out_y
+  set ys [lmap unit $units {lindex $unit 1}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set from_north [expr {($in_y + $out_y) / 2 > $centre_y}]
   lassign [split_units $units 0 {1 1}] west east
+  set halves [expr {$in_x <= $out_x ? [list $west $east] : [list $east $west]}]
   set flops {}
-  foreach unit [concat [serpentine $west 1] [serpentine $east 0]] {
+  foreach unit [concat [serpentine [lindex $halves 0] $from_north] [serpentine [lindex $halves 1] [expr {!$from_north}]]] {
     lappend flops {*}[lindex $unit 2]
   }
   return $flops
 }
 
-# regions: columns of near-equal flop counts, each cut into rows, one chain a region
-proc domain_chains {units count} {
-  set columns [expr {int(ceil(sqrt($count)))}]
-  set per_column {}
-  for {set column 0} {$column < $columns} {incr column} {
-    lappend per_column [expr {$count / $columns + ($column < $count % $columns)}]
-  }
-  set chains {}
-  foreach column_units [split_units $units 0 $per_column] rows $per_column {
-    foreach region [split_units $column_units 1 [lrepeat $rows 1]] {
-      lappend chains [region_order $region]
-    }
+# regions: strips of near-equal flop counts from west to east, one chain a strip, taken by the
+# chains in the order of their pins along the edge
+proc domain_chains {units indices} {
+  set strips [split_units $units 0 [lrepeat [llength $indices] 1]]
+  set indices [lsort -command {apply {{a b} {
+    expr {[lindex [pin_location "scan_in\[$a\]"] 0] - [lindex [pin_location "scan_in\[$b\]"] 0]}
+  }}} $indices]
+  set chains [dict create]
+  foreach strip $strips index $indices {
+    dict set chains $index [region_order $strip $index]
   }
   return $chains
 }
 
 set port_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
 set gpu_chain_count [expr {$port_count - $cfg_chain_count}]
-set chains [concat [domain_chains [dict get $units $gpu_clock] $gpu_chain_count] \
-  [domain_chains [dict get $units $cfg_clock] $cfg_chain_count]]
+set gpu_indices {}
+for {set index 0} {$index < $gpu_chain_count} {incr index} {
+  lappend gpu_indices $index
+}
+set cfg_indices {}
+for {set index $gpu_chain_count} {$index < $port_count} {incr index} {
+  lappend cfg_indices $index
+}
+set by_index [dict merge [domain_chains [dict get $units $gpu_clock] $gpu_indices] \
+  [domain_chains [dict get $units $cfg_clock] $cfg_indices]]
+set chains {}
+for {set index 0} {$index < $port_count} {incr index} {
+  lappend chains [dict get $by_index $index]
+}
 set chain_clocks [concat [lrepeat $gpu_chain_count $gpu_clock] [lrepeat $cfg_chain_count $cfg_clock]]
 
 set flop_count 0
