@@ -162,6 +162,99 @@ for {set column 0} {$column < 4} {incr column} {
 }
 puts "color copy flops placed at mid-column: $copies_placed"
 
+# flops held in rows nearest y, per_row of them spread over llx to urx (um), FIRM through
+# global placement
+proc hold_flops {flops llx urx y per_row} {
+  set dbu $::dbu
+  set region_llx [expr {round($llx * $dbu)}]
+  set region_urx [expr {round($urx * $dbu)}]
+  set centre_y [expr {round($y * $dbu)}]
+  set nearby [placed_between $region_llx $region_urx]
+  set rows {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $region_llx && [$box xMax] >= $region_urx} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set pitch [expr {($region_urx - $region_llx) / $per_row}]
+  set next 0
+  foreach row $rows {
+    if {$next >= [llength $flops]} break
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set spans {}
+    foreach box $nearby {
+      lassign $box box_llx box_lly box_urx box_ury
+      if {$box_lly < [$row_box yMax] && $box_ury > [$row_box yMin]} {
+        lappend spans [list $box_llx $box_urx]
+      }
+    }
+    for {set slot 0} {$slot < $per_row && $next < [llength $flops]} {incr slot} {
+      set inst [lindex $flops $next]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {[$row_box xMin] + $site_width * int(ceil(double($region_llx + $slot * $pitch - [$row_box xMin]) / $site_width))}]
+      set clear 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clear 0
+        }
+      }
+      if {!$clear || $x + $width > $region_urx} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      lappend spans [list $x [expr {$x + $width}]]
+      incr next
+    }
+  }
+  if {$next < [llength $flops]} {
+    error "only $next of [llength $flops] flops found room at [format %.2f $y] um"
+  }
+}
+
+proc flops_named {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [plain_name $inst]] && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# current rate record beside the ready group
+# The record feeds the rate lookup, whose other inputs are the origin fields at the middle of
+# the west edge, which arrive late in the cycle. Held there through global placement, the record
+# draws the lookup and the ready logic to those pins, where the rate memories would otherwise
+# pull them south.
+set ready_ys {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^frag_(x|y|rate|valid|store|lane_valid)(\[|$)} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend ready_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set ready_y [expr {[tcl::mathop::+ {*}$ready_ys] / [llength $ready_ys]}]
+set record_flops [flops_named {^u_rate\.record\[\d+\]}]
+if {[llength $record_flops] != 256} {
+  error "found [llength $record_flops] rate record flops, not 256"
+}
+hold_flops $record_flops 6.0 24.0 $ready_y 8
+puts "rate record flops held beside the ready group at y [format %.2f $ready_y] um"
+
+# gpu_clk reset synchronizer at the centre
+# Its input comes from the north edge and its live output gates the handshake outputs on the
+# west, south and east edges, under the reset's bound of 1 ns from the port, so it stands
+# midway rather than where the reset tree's loads would draw it.
+set sync_flops [flops_named {^u_gpu_rst_sync\.}]
+if {[llength $sync_flops] != 6} {
+  error "found [llength $sync_flops] gpu_clk reset synchronizer flops, not 6"
+}
+set sync_x [expr {[tcl::mathfunc::min {*}[lmap inst [column_banks 0] {[$inst getBBox] xMin}]] / double($dbu) - 8.0}]
+hold_flops $sync_flops [expr {$sync_x - 4.0}] $sync_x [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}] 2
+
 # the test controls get their trees after global placement, which would buffer them otherwise
 set_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
 global_placement -timing_driven -routability_driven -density $place_density
