@@ -34,7 +34,7 @@ source /opt/signoff/sdc.tcl
 set gpu_outside [at_mean_arrival gpu_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
-# gpu_clk ports, with chains 0 to 15
+# gpu_clk ports, with chains 0 to 18
 set gpu_inputs [get_ports {frag_valid frag_store frag_lane_valid* frag_color* frag_coverage* frag_x* frag_y* frag_rate* rate_valid rate_data* store_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set gpu_outputs [get_ports {frag_ready rate_ready store_valid store_last store_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay {*}$gpu_outside -max 4000 $gpu_inputs
@@ -42,7 +42,7 @@ set_input_delay {*}$gpu_outside -min 0 $gpu_inputs
 set_output_delay {*}$gpu_outside -max 4000 $gpu_outputs
 set_output_delay {*}$gpu_outside -min 0 $gpu_outputs
 
-# cfg_clk ports, with chain 16
+# cfg_clk ports, with chain 19
 set cfg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[19]}]
 set cfg_outputs [get_ports {reg_ack reg_rdata* scan_out[19]}]
 set_input_delay {*}$cfg_outside -max 4000 $cfg_inputs
