@@ -25,6 +25,10 @@ HANDOFF_SOURCE_revb := the ECO and its sign-off
 
 HANDOFF_ENV = NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
+# The floorplan writes the pin list, and both revisions deliver it, since revision B keeps
+# revision A's pins.
+HANDOFF_PINS := $(PNR_DIR)/pins.csv
+
 # A view is made only beside the parasitics of its revision, whose copies fail when the
 # extraction is older than the layout. A layout that was rebuilt after its sign-off therefore
 # yields no views.
@@ -33,6 +37,20 @@ handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(
 $(eval $(call stamp,handoff_sdc,flow/settings.tcl flow/handoff_sdc.tcl flow/handoff_check_sdc.tcl))
 $(eval $(call stamp,handoff_abstract,flow/settings.tcl flow/handoff_abstract.tcl))
 $(eval $(call stamp,handoff_model,flow/settings.tcl flow/handoff_model.tcl flow/handoff_check_views.tcl))
+$(eval $(call stamp,handoff_pins,flow/settings.tcl flow/handoff_check_pins.tcl))
+
+# timing views of one revision, $(1)
+handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(mode)_$(corner).lib))
+
+# views of one mode, $(2), each corner in a session of its own with only that corner loaded
+define handoff_model
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(2)_$(corner).lib): $(HANDOFF_DIR)/$(1)/$(TOP)_$(2)_%.lib: \
+		$(HANDOFF_DIR)/$(1)/work/$(2)_model.sdc $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef $(HANDOFF_LAYOUT_$(1)).odb \
+		$(BUILD)/stamps/handoff_model.sha
+	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb MODE=$(2) CORNER=$$* MODEL_SDC=$$< SPEF=$(HANDOFF_DIR)/$(1)/$(TOP)_$$*.spef MODEL=$$@ \
+		$(PNR) -exit flow/handoff_model.tcl > $(HANDOFF_DIR)/$(1)/logs/model_$(2)_$$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/model_$(2)_$$*.log; exit 1; }
+endef
 
 # views of one revision, $(1)
 define handoff_revision
@@ -40,7 +58,7 @@ define handoff_revision
 handoff-$(1): handoff-inputs-$(1) $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(TOP).v \
 	$(HANDOFF_DIR)/$(1)/reports/abstract.rpt \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/reports/$(mode)_sdc.rpt) \
-	$(HANDOFF_DIR)/$(1)/reports/views.rpt
+	$(HANDOFF_DIR)/$(1)/reports/views.rpt $(HANDOFF_DIR)/$(1)/reports/pins.rpt
 	@cat $$(filter %.rpt,$$^)
 	@echo "hand-off of $(HANDOFF_NAME_$(1)): $(HANDOFF_DIR)/$(1)"
 
@@ -68,6 +86,19 @@ $(call handoff_spef,$(1)): $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef: $(HANDOFF_SPEF_$(1
 	  echo "$$< is older than $(HANDOFF_LAYOUT_$(1)).odb: $(HANDOFF_SOURCE_$(1)) must extract this layout first"; exit 1; \
 	fi
 	cp $$< $$@
+
+# The pin list must give every port of the revision's final layout once, on the same edge and
+# layer and within 1 nm of its centre.
+$(HANDOFF_DIR)/$(1)/pins.csv: $(HANDOFF_PINS) $(call handoff_spef,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/reports/pins.rpt: $(HANDOFF_DIR)/$(1)/pins.csv $(HANDOFF_LAYOUT_$(1)).odb $(BUILD)/stamps/handoff_pins.sha
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/logs
+	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb PINS=$$< \
+		$(PNR) -exit flow/handoff_check_pins.tcl > $(HANDOFF_DIR)/$(1)/logs/pins.log 2>&1 \
+		|| { grep -E '^FAIL|^Error|ERROR' $(HANDOFF_DIR)/$(1)/logs/pins.log; exit 1; }
+	grep -E '^(pins of|pins.csv)' $(HANDOFF_DIR)/$(1)/logs/pins.log > $$@
 
 # standalone constraints
 # Each mode's file is resolved on the layout with the parasitics of every corner, and comes
@@ -112,33 +143,28 @@ $(HANDOFF_DIR)/$(1)/$(TOP).lef $(HANDOFF_DIR)/$(1)/reports/abstract.rpt &: $(HAN
 		|| { grep -E '^FAIL|^Error|ERROR' $(HANDOFF_DIR)/$(1)/logs/abstract.log; exit 1; }
 	grep -E '^(outline|obstructions|signal pins|pin shapes)' $(HANDOFF_DIR)/$(1)/logs/abstract.log > $(HANDOFF_DIR)/$(1)/reports/abstract.rpt
 
-# timing views, each corner in a session of its own with only that corner loaded
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib): $(HANDOFF_DIR)/$(1)/$(TOP)_%.lib: \
-		$(HANDOFF_DIR)/$(1)/work/func_model.sdc $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef $(HANDOFF_LAYOUT_$(1)).odb \
-		$(BUILD)/stamps/handoff_model.sha
-	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb CORNER=$$* MODEL_SDC=$$< SPEF=$(HANDOFF_DIR)/$(1)/$(TOP)_$$*.spef MODEL=$$@ \
-		$(PNR) -exit flow/handoff_model.tcl > $(HANDOFF_DIR)/$(1)/logs/model_$$*.log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/model_$$*.log; exit 1; }
-
-# The views are read by the open-source timer, one corner a session, for their arcs and
-# figures. The fast view must have the shortest clock-to-output.
-$(HANDOFF_DIR)/$(1)/reports/views.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).lib) \
-		$(HANDOFF_DIR)/$(1)/$(TOP).lef $(HANDOFF_DIR)/$(1)/$(TOP).v
+# The views are read by the open-source timer, one mode and corner a session, for their arcs
+# and figures. In each mode the fast view must have the shortest clock-to-output.
+$(HANDOFF_DIR)/$(1)/reports/views.rpt: $(call handoff_views,$(1)) $(HANDOFF_DIR)/$(1)/$(TOP).lef $(HANDOFF_DIR)/$(1)/$(TOP).v
 	@mkdir -p $$(@D)
 	rm -f $(HANDOFF_DIR)/$(1)/work/clock_to_output_*
 	status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  sed -nE "s/^(worst slack|mean register arrival)/$$$$corner view session: \1/p" $(HANDOFF_DIR)/$(1)/logs/model_$$$$corner.log; \
-	  $(HANDOFF_ENV) VIEWS_DIR=$(HANDOFF_DIR)/$(1) CORNER=$$$$corner \
-	    $(OPENROAD) -no_init -no_splash -exit flow/handoff_check_views.tcl > $(HANDOFF_DIR)/$(1)/logs/views_$$$$corner.log 2>&1 \
-	    || status=1; \
-	  grep -E "^($$$$corner|FAIL|Error)" $(HANDOFF_DIR)/$(1)/logs/views_$$$$corner.log; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    sed -nE "s/^(worst slack|mean register arrival)/$$$$mode $$$$corner view session: \1/p" \
+	      $(HANDOFF_DIR)/$(1)/logs/model_$$$${mode}_$$$$corner.log; \
+	    $(HANDOFF_ENV) VIEWS_DIR=$(HANDOFF_DIR)/$(1) MODE=$$$$mode CORNER=$$$$corner \
+	      $(OPENROAD) -no_init -no_splash -exit flow/handoff_check_views.tcl > $(HANDOFF_DIR)/$(1)/logs/views_$$$${mode}_$$$$corner.log 2>&1 \
+	      || status=1; \
+	    grep -E "^($$$$mode $$$$corner|FAIL|Error)" $(HANDOFF_DIR)/$(1)/logs/views_$$$${mode}_$$$$corner.log; \
+	  done; \
 	done > $$@.new; \
 	if [ $$$$status -ne 0 ]; then cat $$@.new; rm $$@.new; exit 1; fi
 	mv $$@.new $$@
 endef
 
-$(foreach revision,reva revb,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,reva revb,$(eval $(call handoff_revision,$(revision))) \
+	$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(revision),$(mode)))))
 
 # both revisions in the same outline and pins
 $(HANDOFF_DIR)/revb/reports/abstract_diff.rpt: $(HANDOFF_DIR)/reva/$(TOP).lef $(HANDOFF_DIR)/revb/$(TOP).lef

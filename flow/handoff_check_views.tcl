@@ -4,7 +4,9 @@ set_thread_count $thread_count
 set views_dir [flow_setting VIEWS_DIR build/handoff/reva]
 set work_dir [flow_setting WORK_DIR $views_dir/work]
 set netlist $views_dir/$design_top.v
+set mode [flow_setting MODE func]
 set corner [flow_setting CORNER SS]
+set view $views_dir/${design_top}_${mode}_$corner.lib
 set failures 0
 
 proc fail {message} {
@@ -49,11 +51,18 @@ proc view_arcs {path} {
   return $arcs
 }
 
+if {![file readable $view]} {
+  fail "$mode $corner: $view is missing"
+  puts "$mode $corner views: FAIL"
+  exit 1
+}
+
 # Every data input that the block reads must have a setup and a hold arc, and each reset a
-# setup arc (its hold is not checked). scan_en and test_mode are constant in func and have none.
+# setup arc (its hold is not checked). scan_en and test_mode are constant in both modes and have
+# none.
 set data_inputs {frag_* rate_* store_* reg_* scan_in}
 set reset_inputs {gpu_rst_n cfg_rst_n}
-set arcs [view_arcs $views_dir/${design_top}_$corner.lib]
+set arcs [view_arcs $view]
 set unread {}
 set combinational {}
 dict for {pin pin_arcs} $arcs {
@@ -79,16 +88,16 @@ dict for {pin pin_arcs} $arcs {
       lappend unread $pin
       continue
     }
-    fail "$corner: $pin has the arcs {$types}, not setup and hold"
+    fail "$mode $corner: $pin has the arcs {$types}, not setup and hold"
   } elseif {$port in $reset_inputs && "setup_rising" ni $types} {
-    fail "$corner: $pin has no setup arc"
+    fail "$mode $corner: $pin has no setup arc"
   }
 }
-puts "$corner: inputs without arcs, unread in the netlist: [join $unread { }]"
+puts "$mode $corner: inputs without arcs, unread in the netlist: [join $unread { }]"
 dict for {related pins} $combinational {
   set pins [lsort -unique $pins]
   set shown [lrange [lsort -dictionary $pins] 0 3]
-  puts "$corner: combinational arcs from $related to [llength $pins] outputs ([join $shown { }][expr {[llength $pins] > 4 ? " ..." : ""}])"
+  puts "$mode $corner: combinational arcs from $related to [llength $pins] outputs ([join $shown { }][expr {[llength $pins] > 4 ? " ..." : ""}])"
 }
 
 # top of one instance, every port wired straight to a top port of the same name
@@ -105,7 +114,7 @@ close $channel
 foreach lib $slow_libs {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
-read_liberty $views_dir/${design_top}_$corner.lib
+read_liberty $view
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -116,13 +125,33 @@ link_design handoff_top
 
 # the block's own boundary: inputs driven by BUFx2, 4 fF loads and an ideal clock edge at the
 # clock pins, as the mean register arrival is measured
-create_clock -name gpu_clk -period 1000 [get_ports gpu_clk]
-create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set periods [dict get {func {gpu_clk 1000 cfg_clk 10000} shift {gpu_clk 10000 cfg_clk 10000}} $mode]
+dict for {clock period} $periods {
+  create_clock -name $clock -period $period [get_ports $clock]
+}
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
-set_input_delay -clock gpu_clk 0 [get_ports frag_valid]
-set_output_delay -clock gpu_clk 0 [get_ports store_data*]
+
+# ports of the figures, each bit timed on the clock of its arcs in the view
+lassign [dict get {func {frag_valid store_data} shift {scan_in scan_out}} $mode] input_port output_port
+dict for {pin pin_arcs} $arcs {
+  set port [regsub {\[\d+\]$} $pin ""]
+  set clock ""
+  foreach arc $pin_arcs {
+    if {[dict exists $periods [lindex $arc 1]]} {
+      set clock [lindex $arc 1]
+    }
+  }
+  if {$clock eq ""} {
+    continue
+  }
+  if {$port eq $input_port} {
+    set_input_delay -clock $clock 0 [get_ports $pin]
+  } elseif {$port eq $output_port} {
+    set_output_delay -clock $clock 0 [get_ports $pin]
+  }
+}
 
 # figures
 # the timer's own capture runs its script out of scope and drops its errors, so this one is used
@@ -144,30 +173,37 @@ proc internal_latency {clock} {
   return [format "%.1f to %.1f" $early $late]
 }
 
+# the worst of the paths that the timer gives, one for each clock
 proc path_figure {side field args} {
-  set path_end [find_timing_paths -path_delay $side {*}$args]
-  if {$path_end eq ""} {
+  set path_ends [find_timing_paths -path_delay $side {*}$args]
+  if {$path_ends eq ""} {
     fail "no $side path [join $args]"
     return 0.0
   }
-  return [format %.1f [sta::time_sta_ui [$path_end $field]]]
+  set worst [lindex $path_ends 0]
+  foreach path_end $path_ends {
+    if {[$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  return [format %.1f [sta::time_sta_ui [$worst $field]]]
 }
 
-set early [path_figure min data_arrival_time -to [get_ports store_data*]]
-set late [path_figure max data_arrival_time -to [get_ports store_data*]]
-set setup [path_figure max margin -from [get_ports frag_valid]]
-set hold [path_figure min margin -from [get_ports frag_valid]]
-puts "$corner: gpu_clk insertion [internal_latency gpu_clk] ps, cfg_clk insertion [internal_latency cfg_clk] ps"
-puts "$corner: store_data clock-to-output $early to $late ps, frag_valid setup $setup ps and hold $hold ps"
+set early [path_figure min data_arrival_time -to [get_ports $output_port*]]
+set late [path_figure max data_arrival_time -to [get_ports $output_port*]]
+set setup [path_figure max margin -from [get_ports $input_port*]]
+set hold [path_figure min margin -from [get_ports $input_port*]]
+puts "$mode $corner: gpu_clk insertion [internal_latency gpu_clk] ps, cfg_clk insertion [internal_latency cfg_clk] ps"
+puts "$mode $corner: $output_port clock-to-output $early to $late ps, $input_port setup $setup ps and hold $hold ps"
 
 # the fast view must not carry the slow corner's clock-to-output
-set channel [open $work_dir/clock_to_output_$corner w]
+set channel [open $work_dir/clock_to_output_${mode}_$corner w]
 puts $channel $late
 close $channel
 set known {}
 foreach name {SS TT FF} {
-  if {[file readable $work_dir/clock_to_output_$name]} {
-    set channel [open $work_dir/clock_to_output_$name]
+  if {[file readable $work_dir/clock_to_output_${mode}_$name]} {
+    set channel [open $work_dir/clock_to_output_${mode}_$name]
     dict set known $name [string trim [read $channel]]
     close $channel
   }
@@ -175,9 +211,9 @@ foreach name {SS TT FF} {
 if {[dict size $known] == 3} {
   lassign [dict values $known] slow typical fast
   if {!($fast < $typical && $typical < $slow)} {
-    fail "store_data clock-to-output does not fall from SS to FF: $slow, $typical, $fast ps"
+    fail "$mode: $output_port clock-to-output does not fall from SS to FF: $slow, $typical, $fast ps"
   }
 }
 
-puts "$corner views: [expr {$failures ? "FAIL" : "ok"}]"
+puts "$mode $corner views: [expr {$failures ? "FAIL" : "ok"}]"
 exit [expr {$failures > 0}]
