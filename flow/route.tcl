@@ -83,6 +83,28 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports $scan_enable_port]
 set_clock_uncertainty -hold 5 [get_pins $memory_clock_pins]
+
+# memory inputs behind a delay cell
+# A hold buffer is a weak delay cell, and one that drives a memory pin ends near 130 ps at SS,
+# over the second stepping's 100 ps. Such a pin takes a BUFx2 between it and the delay cell,
+# which adds to the hold delay and leaves the net to the pin near 40 ps.
+set memory_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set memory_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend memory_pins [get_pins [$iterm getName]]
+    }
+  }
+  if {[llength $memory_pins] == 0} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $memory_pins \
+    -buffer_name memory_drive_$memory_drivers -net_name memory_drive_net_$memory_drivers
+  incr memory_drivers
+}
+puts "memory pins driven through a buffer after a delay cell: $memory_drivers"
 flow_legalize
 check_placement -verbose
 global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
