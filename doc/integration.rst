@@ -32,7 +32,8 @@ Clocks
 
 The two clocks are asynchronous. Every crossing is inside the block, through two-flop synchronizers and a
 held register set bounded to one gpu_clk period, so the top times no path between them. The gpu_clk tree is
-built for 60 ps of transition at the slow corner and drives 34 memory clock pins ahead of the registers. The
+built for 50 ps of sink transition at the slow corner, under the clock transition limit of 60 ps, and drives
+34 memory clock pins ahead of the registers. The
 insertion delay is in the block's timing views.
 
 Resets
@@ -111,14 +112,17 @@ Pins, keep-out and layers
    * - Edge
      - Ports
    * - West
-     - frag_valid, frag_ready, frag_store, frag_lane_valid, frag_color, frag_coverage, frag_x, frag_y, frag_rate
+     - lane 0's frag_color and frag_coverage, then frag_x, frag_y, frag_valid, frag_ready, frag_store,
+       frag_lane_valid and frag_rate at the middle of the edge, then lane 1's frag_coverage and frag_color
    * - East
-     - store_valid, store_last, store_data, store_ready (below the keep-out)
+     - store_data[255:0], store_valid, store_last, store_ready, store_data[511:256], beside the bank field and
+       below the keep-out
    * - South
-     - cfg_clk, cfg_rst_n, rate_valid, rate_ready, rate_data, reg_req, reg_we, reg_addr, reg_wdata, reg_ack,
-       reg_rdata
+     - scan_in[19], cfg_clk, cfg_rst_n, reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata, scan_out[19] in
+       the south-west, then rate_data[63:0], rate_valid, rate_ready, rate_data[127:64]
    * - North
-     - gpu_clk, gpu_rst_n, scan_en, test_mode, scan_in, scan_out (west of the keep-out)
+     - scan_in and scan_out of chains 0 to 11, gpu_rst_n, scan_en and test_mode at the middle, chains 12 to 18,
+       gpu_clk beside the keep-out
 
 The keep-out is the 30 x 30 um north-east corner of the block. It holds no cells, no pins and no routing on M1
 to M7. Signals use M1 to M7, and M8 and M9 carry the block's power grid, so the top routes no signals across the
@@ -183,10 +187,17 @@ revision's views are written to ``reports/`` in its folder.
    * - Abstract
      - ``idrija_cpr.lef``
      - Outline, pins and obstructions.
-   * - Timing
-     - ``idrija_cpr_SS.lib``, ``idrija_cpr_TT.lib``, ``idrija_cpr_FF.lib``
-     - Functional mode. Each corner is written in a session of its own with only that corner and its extraction
-       loaded.
+   * - Timing, functional mode
+     - ``idrija_cpr_func_SS.lib``, ``idrija_cpr_func_TT.lib``, ``idrija_cpr_func_FF.lib``
+     - Each corner is written in a session of its own with only that corner and its extraction loaded. The
+       library names are idrija_cpr_func_SS and so on, and the cell is idrija_cpr in every view. These names
+       replace release 1.0's idrija_cpr_SS.lib, idrija_cpr_TT.lib and idrija_cpr_FF.lib.
+   * - Timing, scan shift
+     - ``idrija_cpr_shift_SS.lib``, ``idrija_cpr_shift_TT.lib``, ``idrija_cpr_shift_FF.lib``
+     - Scan shift mode, both clocks at 100 MHz, written like the functional views.
+   * - Pin list
+     - ``pins.csv``
+     - The pin of every signal port, with its edge, layer and centre. Both revisions deliver the same file.
    * - Netlist
      - ``idrija_cpr.v``
      - The routed netlist with the scan chains, without fill and tap cells.
@@ -201,12 +212,22 @@ Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The abstract is 164.16 x 196.29 um. Its 1,183 signal pins lie on the die edges given in the pin table above, on
-M4 on the west and east edges (421 and 515 pins) and on M5 on the south and north edges (203 and 44 pins). VDD and
+M4 on the west and east edges (421 and 515 pins) and on M5 on the south and north edges (205 and 42 pins). VDD and
 VSS are eleven M9 straps each. Every layer that the block uses (M1 to M9 and the threshold-voltage layers) is
 blocked over the whole die except the keep-out, which runs from (134.16, 166.29) to the north-east corner and holds
 no pin and no obstruction on any layer. The macro's size is the full rectangle, and the top must allow the PLL to
 overlap that corner. The abstracts of the two revisions must be the same, and make compares them when it builds
 revision B.
+
+Release 1.1 moved every pin against release 1.0, whose pins followed the netlist. From release 1.1 the pins are
+computed from the port list, the outline and the memories' positions, each bus in bit order on a span of its edge,
+and they stay where they are when the netlist changes. The Idrija-CPR specification, section "Pin plan", gives the
+spans and their order. ``pins.csv`` is written by the floorplan and committed as ``doc/pins.csv``. After a comment
+line that names its generator and the header ``port,edge,layer,x_um,y_um``, it has one row per signal port. The
+edge is west, east, south or north, the layer is M4 or M5, and the centre is given in um to three decimals. make
+compares each revision's copy with that revision's final layout and fails if a port is missing, listed twice,
+unknown to the layout, on another edge or layer, or more than 1 nm from its centre. The result is written to
+``reports/pins.rpt``.
 
 Clock latency and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +287,9 @@ Every data input that the block reads has a setup and a hold arc, and gpu_rst_n 
 only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
 test_mode have none because they are constant in functional mode. The views also carry combinational arcs from
 gpu_rst_n to frag_ready, rate_ready and store_valid, and from cfg_rst_n to reg_ack and reg_rdata. They run
-through the test-mode bypass of each reset synchronizer, which test_mode = 0 blocks logically but not for a timer.
+through the test-mode bypass of each reset synchronizer, which test_mode = 0 blocks logically but not for a timer. The
+shift views carry the same kinds of arcs. In them the functional inputs also have setup and hold arcs, because the
+scan flops keep a check on their data pin that does not depend on the scan enable.
 
 Constraints
 ~~~~~~~~~~~
@@ -277,8 +300,8 @@ register arrival at SS, TT and FF, and the first lines of each file name that pi
 In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. shift.sdc
 therefore refers to a register that no clock gate drives (0.8 ps from the mean in revision A, run C4). For the same
 reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode, with these files
-as with the project's own. The timing views were written from a copy of func.sdc that leaves the clock ports
-without a driving cell.
+as with the project's own. The timing views of each mode were written from a copy of that mode's file that leaves
+the clock ports without a driving cell.
 
 make reads each file into the final netlist with OpenROAD, and requires that every object matches and that
 check_setup leaves the same items open as it does with the project's own constraints. Those items are gpu_rst_n and
