@@ -52,6 +52,11 @@ if {[llength $memory_clock_pins] != 3 * 34} {
 # the 35% share that SLVT may take.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 unset_dont_use $tree_buffers
+
+# Every tree net above the registers gets the wider spacing, not only the upper half of the
+# levels counted from the clock port. That half leaves out the trees behind the clock gates,
+# whose first nets cross the die as far as the main tree's top nets do.
+set_cts_config -apply_ndr full
 flow_clock_tree $tree_buffers BUFx16f_ASAP7_75t_SL 50 30
 set_dont_use $tree_buffers
 estimate_parasitics -placement
@@ -231,11 +236,16 @@ set memory_tap_reach 80.0
 
 # A tap is refused where the feed would take its tree net, or the feed's own wire, over
 # memory_tap_slew on placement estimates: sign-off's extraction read up to 14 ps more at SS on
-# such nets, against the 60 ps clock limit.
+# such nets, against the 60 ps clock limit. Every pin of the tree net is read, since its far pins
+# see the worst edge and feeds hung earlier load it too.
 set memory_tap_slew 50.0
 proc feed_slew {driver buffer} {
-  return [expr {max([get_property [get_pins [$driver getName]/A] slew_max],
-                    [get_property [get_pins [$buffer getName]/A] slew_max])}]
+  set worst [get_property [get_pins [$buffer getName]/A] slew_max]
+  set tree_net [get_nets -of_objects [get_pins [$driver getName]/A]]
+  foreach pin [get_pins -of_objects $tree_net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
 set memory_pad_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set memory_pad_index 0

@@ -34,9 +34,10 @@ for corner in SS TT FF; do
     # a run counts only with its exit status and its summary line agreeing
     if [ "$status" -eq 0 ] && [[ "$summary" == *": ok" ]]; then
       echo "$summary ($((SECONDS - start)) s)" >> "$report"
+      grep -E "^  worst $corner $mode: " "$log" >> "$report"
     elif [ "$status" -eq 1 ] && [[ "$summary" == *": FAIL" ]]; then
       echo "$summary ($((SECONDS - start)) s)" >> "$report"
-      grep -E "^  (over|unreached|empty) $corner $mode: " "$log" >> "$report"
+      grep -E "^  (worst|over|unreached|empty) $corner $mode: " "$log" >> "$report"
       failed=1
     else
       echo "$corner $mode: did not run to its end (exit $status, $((SECONDS - start)) s), see $log: FAIL" >> "$report"
@@ -51,6 +52,7 @@ if [ "$failed" -eq 0 ]; then
 else
   echo "clock slew: FAIL" >> "$report"
 fi
-grep -vE '^  (over|unreached) ' "$report"
+# the worst pin of each run, with its net, stands under the run's line
+awk '/^  (over|unreached) / { next } /^  worst / && seen[$2 $3]++ { next } { print }' "$report"
 echo "clock slew: $(grep -cE '^  over ' "$report") pins over the limit in all runs, listed in $report"
 exit "$failed"

@@ -111,11 +111,13 @@ proc clock_network_pins {clock} {
 }
 
 set slews {}
+set pins {}
 set pin_clocks {}
 foreach clock [all_clocks] {
   dict for {name pin} [clock_network_pins $clock] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     dict set slews $name $slew
+    dict set pins $name $pin
     dict lappend pin_clocks $name [get_name $clock]
   }
 }
@@ -170,10 +172,69 @@ foreach clock [all_clocks] {
   }
 }
 
+# worst pins with their nets
+proc net_of_pin {pin} {
+  if {[get_property $pin is_port]} {
+    return [lindex [driven_nets $pin] 0]
+  }
+  return [get_nets -quiet -of_objects $pin]
+}
+
+proc wire_length {net} {
+  set name [get_full_name $net]
+  set dbnet [$::block findNet $name]
+  if {$dbnet eq "NULL"} {
+    return "no wire"
+  }
+  if {[$dbnet getWire] ne "NULL"} {
+    with_output_to_variable text [list report_wire_length -net $name -detailed_route]
+    if {[regexp {wire length: ([\d.]+) *um} $text -> length]} {
+      return [format "wire %.0f um" $length]
+    }
+  }
+  # an unrouted net gives the half perimeter of its pins
+  set box [$dbnet getTermBBox]
+  return [format "span %.0f um" [expr {([$box dx] + [$box dy]) / double([$::block getDbUnitsPerMicron])}]]
+}
+
+proc pin_place {pin} {
+  set net [net_of_pin $pin]
+  if {$net eq ""} {
+    return "no net"
+  }
+  set drivers {}
+  set fanout 0
+  foreach net_pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $net_pin direction] eq "output"} {
+      lappend drivers "[get_full_name $net_pin] ([get_property [get_cells -of_objects $net_pin] ref_name])"
+    } else {
+      incr fanout
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "input"} {
+      lappend drivers "port [get_full_name $port]"
+    } else {
+      incr fanout
+    }
+  }
+  if {[llength $drivers] == 0} {
+    set drivers {none}
+  }
+  return [format "net %s, driver %s, fanout %d, %s" [get_full_name $net] [join $drivers " "] $fanout [wire_length $net]]
+}
+
+set worst_count [flow_setting CLOCK_SLEW_WORST 10]
+set ranked [lsort -real -decreasing -stride 2 -index 1 $slews]
+
 set failed [expr {[llength $over] > 0 || [dict size $slews] == 0 || [llength $missed] > 0 || [llength $empty] > 0}]
 puts [format "%s %s: %d clock pins (%s), worst %.1f ps at %s (%s), %d over %s ps, parasitics %s: %s" \
   $corner $mode [dict size $slews] [join $clock_counts ", "] $worst $worst_pin \
   [join [dict get $pin_clocks $worst_pin] " "] [llength $over] $limit $parasitics [expr {$failed ? "FAIL" : "ok"}]]
+foreach {name slew} [lrange $ranked 0 [expr {2 * $worst_count - 1}]] {
+  puts [format "  worst %s %s: %.1f ps at %s (%s), %s" $corner $mode $slew $name \
+    [join [dict get $pin_clocks $name] " "] [pin_place [dict get $pins $name]]]
+}
 foreach item [lsort -real -decreasing -index 1 $over] {
   lassign $item name slew
   puts [format "  over %s %s: %.1f ps at %s (%s)" $corner $mode $slew $name [join [dict get $pin_clocks $name] " "]]
