@@ -24,12 +24,18 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # through global placement and are legalized with the rest. They keep copy_pin_gap from the
 # memories' pin edge, and the channel around them is held to copy_band_density, since the
 # selectors crowding the pin edges there overflowed the global routes (run R3).
+# The copies go two to a row, and the rows over the gaps between banks and two rows in every
+# copy_lane_pitch stay free of them, since a solid block of scan flops leaves about one M2 track
+# in a gcell where the colors for the east channel cross. The cap reaches copy_band_margin past
+# the copies, because the cells it pushes out pile up at its edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set copy_flops_per_row 4
+set copy_flops_per_row 2
 set copy_pin_gap 3.0
-set copy_band_density 50
-set copy_band_half_height 20.0
+set copy_lane_pitch 2.7
+set copy_lane_height 0.6
+set copy_band_density 40
+set copy_band_margin 4.0
 
 # instance names as written, without the escapes before brackets
 proc plain_name {inst} {
@@ -95,19 +101,32 @@ for {set column 0} {$column < 4} {incr column} {
   set pin_gap [expr {round($copy_pin_gap * $dbu)}]
   if {$orient eq "MY"} {
     set region_llx [expr {$bank_urx + $pin_gap}]
-    set region_urx [expr {$bank_urx + $half_channel + $pin_gap / 2}]
+    set region_urx [expr {$bank_urx + $half_channel}]
   } else {
-    set region_llx [expr {$bank_llx - $half_channel - $pin_gap / 2}]
+    set region_llx [expr {$bank_llx - $half_channel}]
     set region_urx [expr {$bank_llx - $pin_gap}]
   }
   set middle [expr {($field_lly + $field_ury) / 2}]
   set nearby [placed_between $region_llx $region_urx]
 
-  # rows nearest the middle first
+  # rows nearest the middle first, lanes left out
+  set spans [lsort -integer -index 0 [lmap bank $banks {list [[$bank getBBox] yMin] [[$bank getBBox] yMax]}]]
+  set gaps {}
+  foreach below [lrange $spans 0 end-1] above [lrange $spans 1 end] {
+    lappend gaps [list [lindex $below 1] [lindex $above 0]]
+  }
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] <= $region_llx && [$box xMax] >= $region_urx} {
+    if {[$box xMin] > $region_llx || [$box xMax] < $region_urx} continue
+    set offset [expr {(([$box yMin] + [$box yMax]) / 2.0 - $middle) / $dbu}]
+    set lane [expr {abs($offset - $copy_lane_pitch * round($offset / $copy_lane_pitch)) < $copy_lane_height / 2}]
+    foreach gap $gaps {
+      if {[$box yMin] < [lindex $gap 1] && [$box yMax] > [lindex $gap 0]} {
+        set lane 1
+      }
+    }
+    if {!$lane} {
       lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}] $row]
     }
   }
@@ -151,13 +170,20 @@ for {set column 0} {$column < 4} {incr column} {
   }
   incr copies_placed $next
 
-  # one density cap over the whole channel at mid-column, set from its west column
+  # one density cap over the whole channel around the copies, set from its west column
   if {$orient eq "MY"} {
+    set copies_lly 1e12
+    set copies_ury -1e12
+    foreach inst $flops {
+      set copies_lly [expr {min($copies_lly, [[$inst getBBox] yMin])}]
+      set copies_ury [expr {max($copies_ury, [[$inst getBBox] yMax])}]
+    }
     set band_llx [expr {($bank_urx + $halo) / double($dbu)}]
     set band_urx [expr {($bank_urx + 2 * $half_channel - $halo) / double($dbu)}]
-    set band_lly [expr {$middle / double($dbu) - $copy_band_half_height}]
-    set band_ury [expr {$middle / double($dbu) + $copy_band_half_height}]
+    set band_lly [expr {$copies_lly / double($dbu) - $copy_band_margin}]
+    set band_ury [expr {$copies_ury / double($dbu) + $copy_band_margin}]
     create_blockage -max_density $copy_band_density -region [list $band_llx $band_lly $band_urx $band_ury]
+    puts "color copy band of columns $column and [expr {$column + 1}]: y [format %.2f $band_lly] to [format %.2f $band_ury] um"
   }
 }
 puts "color copy flops placed at mid-column: $copies_placed"

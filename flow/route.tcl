@@ -27,7 +27,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
-global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
+# a route without overflow writes no congestion report, so an old one is emptied first
+close [open $reports_dir/route_congestion_first.rpt w]
+global_route -congestion_report_file $reports_dir/route_congestion_first.rpt -verbose
 
 # repair on global routes
 # the test controls are held in this mode and would be passed by, so they are freed for the repairs
@@ -107,7 +109,10 @@ foreach inst [$block getInsts] {
 puts "memory pins driven through a buffer after a delay cell: $memory_drivers"
 flow_legalize
 check_placement -verbose
-global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
+
+# last global route, its output kept for the overflow check
+set congestion_report $reports_dir/route_congestion.rpt
+tee -variable global_route_log [list global_route -congestion_report_file $congestion_report -verbose]
 
 estimate_parasitics -global_routing
 set timing_report $reports_dir/route_timing.rpt
@@ -122,6 +127,35 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digi
 # The kit's technology LEF states no antenna rules, so this finds nothing unless they are added.
 set antenna_nets [check_antennas -report_file $reports_dir/route_antennas.rpt]
 puts "nets with antenna violations after global route: $antenna_nets"
+
+# no overflow into detailed routing
+# The overflow per layer is read from the final congestion table of the last global route.
+set overflow 0
+set overflow_layers {}
+set table_rows 0
+set in_table 0
+foreach line [split $global_route_log \n] {
+  if {[string match "*Final congestion report*" $line]} {
+    set in_table 1
+  } elseif {$in_table && [regexp {^(M\d+)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> layer tracks]} {
+    incr table_rows
+    incr overflow $tracks
+    if {$tracks > 0} {
+      lappend overflow_layers "$layer $tracks"
+    }
+  }
+}
+if {$table_rows == 0} {
+  error "the last global route printed no congestion table, so its overflow is unknown; detailed routing is not started"
+}
+if {$overflow > 0} {
+  error "the last global route ends with $overflow tracks of overflow ([join $overflow_layers {, }]),\
+    listed in $congestion_report; detailed routing is not started"
+}
+
+# a route without overflow may write an earlier route's places into its report
+close [open $congestion_report w]
+puts "last global route: no overflow on any layer"
 
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
 write_db $results_dir/7_route.odb
