@@ -37,6 +37,15 @@ set copy_lane_height 0.6
 set copy_band_density 40
 set copy_band_margin 4.0
 
+# The channels are full, so global placement puts the lane selectors and write registers of the
+# outer columns on the far side of their memories, column 0's in the centre and column 3's in
+# the store strip. Column 0's copies stand in the centre too: held in the channel, they sent
+# every selector input across the memories at mid-column, where global routing overflowed
+# (run R5). Column 3's stay in the channel, since in the strip they took the vertical tracks
+# that the store beat, in bit order along the east edge, needs at mid-height.
+set copy_side {0 west 1 pins 2 pins 3 pins}
+set copy_outer_gap 1.0
+
 # instance names as written, without the escapes before brackets
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
@@ -99,7 +108,15 @@ for {set column 0} {$column < 4} {incr column} {
   set half_channel [expr {round($bank_channel / 2.0 * $dbu)}]
   set halo [expr {round($row_halo * $dbu)}]
   set pin_gap [expr {round($copy_pin_gap * $dbu)}]
-  if {$orient eq "MY"} {
+  set side [dict get $copy_side $column]
+  set outer_gap [expr {round($copy_outer_gap * $dbu)}]
+  if {$side eq "west"} {
+    set region_urx [expr {$bank_llx - $outer_gap}]
+    set region_llx [expr {$region_urx - $half_channel + $pin_gap}]
+  } elseif {$side eq "east"} {
+    set region_llx [expr {$bank_urx + $outer_gap}]
+    set region_urx [expr {$region_llx + $half_channel - $pin_gap}]
+  } elseif {$orient eq "MY"} {
     set region_llx [expr {$bank_urx + $pin_gap}]
     set region_urx [expr {$bank_urx + $half_channel}]
   } else {
@@ -170,27 +187,32 @@ for {set column 0} {$column < 4} {incr column} {
   }
   incr copies_placed $next
 
-  # one density cap over the whole channel around the copies, set from its west column
-  if {$orient eq "MY"} {
-    set copies_lly 1e12
-    set copies_ury -1e12
-    foreach inst $flops {
-      set copies_lly [expr {min($copies_lly, [[$inst getBBox] yMin])}]
-      set copies_ury [expr {max($copies_ury, [[$inst getBBox] yMax])}]
-    }
+  # a density cap around the copies, over the whole channel or beside an outer column
+  set copies_lly 1e12
+  set copies_ury -1e12
+  foreach inst $flops {
+    set copies_lly [expr {min($copies_lly, [[$inst getBBox] yMin])}]
+    set copies_ury [expr {max($copies_ury, [[$inst getBBox] yMax])}]
+  }
+  if {$side ne "pins"} {
+    continue
+  } elseif {$orient eq "MY"} {
     set band_llx [expr {($bank_urx + $halo) / double($dbu)}]
     set band_urx [expr {($bank_urx + 2 * $half_channel - $halo) / double($dbu)}]
-    set band_lly [expr {$copies_lly / double($dbu) - $copy_band_margin}]
-    set band_ury [expr {$copies_ury / double($dbu) + $copy_band_margin}]
-    create_blockage -max_density $copy_band_density -region [list $band_llx $band_lly $band_urx $band_ury]
-    puts "color copy band of columns $column and [expr {$column + 1}]: y [format %.2f $band_lly] to [format %.2f $band_ury] um"
+  } else {
+    set band_llx [expr {($bank_llx - 2 * $half_channel + $halo) / double($dbu)}]
+    set band_urx [expr {($bank_llx - $halo) / double($dbu)}]
   }
+  set band_lly [expr {$copies_lly / double($dbu) - $copy_band_margin}]
+  set band_ury [expr {$copies_ury / double($dbu) + $copy_band_margin}]
+  create_blockage -max_density $copy_band_density -region [list $band_llx $band_lly $band_urx $band_ury]
+  puts "color copy band of column $column: x [format %.2f $band_llx] to [format %.2f $band_urx], y [format %.2f $band_lly] to [format %.2f $band_ury] um"
 }
 puts "color copy flops placed at mid-column: $copies_placed"
 
 # flops held in rows nearest y, per_row of them spread over llx to urx (um), FIRM through
 # global placement
-proc hold_flops {flops llx urx y per_row} {
+proc hold_flops {flops llx urx y per_row {lane_pitch 0}} {
   set dbu $::dbu
   set region_llx [expr {round($llx * $dbu)}]
   set region_urx [expr {round($urx * $dbu)}]
@@ -199,9 +221,10 @@ proc hold_flops {flops llx urx y per_row} {
   set rows {}
   foreach row [$::block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] <= $region_llx && [$box xMax] >= $region_urx} {
-      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}] $row]
-    }
+    if {[$box xMin] > $region_llx || [$box xMax] < $region_urx} continue
+    set offset [expr {(([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu}]
+    if {$lane_pitch > 0 && abs($offset - $lane_pitch * round($offset / $lane_pitch)) < $::copy_lane_height / 2} continue
+    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}] $row]
   }
   set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
   set pitch [expr {($region_urx - $region_llx) / $per_row}]
@@ -254,7 +277,8 @@ proc flops_named {pattern} {
 # The record feeds the rate lookup, whose other inputs are the origin fields at the middle of
 # the west edge, which arrive late in the cycle. Held there through global placement, the record
 # draws the lookup and the ready logic to those pins, where the rate memories would otherwise
-# pull them south.
+# pull them south. Its rows leave lanes like the color copies', for the nets of the ready group
+# and lane 0 that cross it eastwards (run R5).
 set ready_ys {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^frag_(x|y|rate|valid|store|lane_valid)(\[|$)} [$bterm getName]]} {
@@ -267,7 +291,7 @@ set record_flops [flops_named {^u_rate\.record\[\d+\]}]
 if {[llength $record_flops] != 256} {
   error "found [llength $record_flops] rate record flops, not 256"
 }
-hold_flops $record_flops 6.0 24.0 $ready_y 8
+hold_flops $record_flops 10.0 38.0 $ready_y 8 $copy_lane_pitch
 puts "rate record flops held beside the ready group at y [format %.2f $ready_y] um"
 
 # gpu_clk reset synchronizer at the centre
