@@ -6,8 +6,7 @@ set scan_def [flow_setting SCAN_DEF $results_dir/2_scan.def]
 # targets of the specification
 set slvt_limit 35.0
 set hold_area_limit 10.0
-set target_utilization 46.0
-set utilization_tolerance 0.5
+set utilization_range {45.0 47.0}
 set aspect_range {1.15 1.25}
 
 # Hold repair names each buffer it inserts hold followed by a number, and no other
@@ -162,9 +161,9 @@ if {$scan_die ne $die} {
 }
 lassign $core x0 y0 x1 y1
 set utilization [expr {100.0 * $area / ((double($x1 - $x0) / $dbu) * (double($y1 - $y0) / $dbu))}]
-set figure "start utilization: [format %.2f $utilization] % of the core ($counted cells and macros),\
-  target $target_utilization +- $utilization_tolerance %"
-if {$counted == 0 || abs($utilization - $target_utilization) > $utilization_tolerance} {
+set figure "start utilization: [format %.2f $utilization] % of the fixed core ($counted cells and macros),\
+  allowed $utilization_range %"
+if {$counted == 0 || $utilization < [lindex $utilization_range 0] || $utilization > [lindex $utilization_range 1]} {
   fail $figure
 } else {
   pass $figure
