@@ -158,3 +158,23 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router, 0 in drc
      - 10,656 (A), 10,713 (B)
      - `Release run <c4_release.rst>`_
+   * - P2
+     - dfc68c2
+     - GDS of revision A, the sign-off command's timing checks
+     - +16.1 (sign-off)
+     - 0
+     - +1.8 at FF
+     - 9 tracks (global route)
+     - 0 router
+     - not read
+     - `Pin plan at placement and global route <p2_pin_plan.rst>`_
+   * - R5
+     - 3055a59 to e77cb81
+     - trials to the route stage and GDS of revision A, stage reports
+     - +1.9 (global-route estimate)
+     - 0
+     - +8.5 (global-route estimate)
+     - 27 tracks to none (global route)
+     - 0 router
+     - not read
+     - `Global-route overflow, clock slew and the memory inputs on the new pins <r5_overflow_and_clock_slew.rst>`_
