@@ -8,7 +8,9 @@ section of the specification that covers it. A second set of cases, checked agai
 later, follows the first, and a third set comes from the protocol models' counterexamples. Later work that
 changes the architecture is checked the same way. The change from 32-bit slot colors to 3-bit color indices,
 made after the first routed runs, was checked against the requirements and the measured runs, and its cases
-form the last table.
+form the fourth table. The pin plan and fixed outline of release 1.1 were checked the same way, and their cases
+form the last table (rows 24 to 28 are findings 17 to 21 of the Idrija-CPR plan review, section "Review of the
+pin plan").
 
 .. list-table:: Architecture cases
    :header-rows: 1
@@ -218,8 +220,9 @@ form the last table.
        of the youngest valid slot on the same word, so the lane index and pixel enable follow from first as
        well. This equals the result from win because the slots of one word always retire together. The done
        mask still retires the slots in win.
-     - run R3 (C4 to C5 worst paths before and after the change), conflicts and overdraw (joins and
-       replays)
+     - run R3 (C4 to C5 worst paths before and after the change); on release 1.1's layout (run C5,
+       scripts/review_paths.tcl on the sign-off extraction at SS) the worst C4 to C5 path is
+       u_merge.pending[0] to u_merge.c5_wen[15] at +112.1 ps; conflicts and overdraw (joins and replays)
    * - 22
      - The four banks of a column stand 34.56 um apart, so a color copy that drives the column's eight lanes
        carries at least 18 fF of wire and 4 fF of pins, or 31 fF when it sits beside the merge. One RVT
@@ -230,7 +233,10 @@ form the last table.
      - The copies are registered at mid-column in the bank channels, with the C4 to C5 cycle as their
        transport, so about 256 color bits cross the field. The copy nets to the lane selectors are built to
        100 ps of transition in revision A, to keep them out of revision B's ECO.
-     - run R3 (transition at SS and length of the color copy nets)
+     - run R3 (transition at SS and length of the color copy nets); on run C5's layout
+       (scripts/review_paths.tcl, SS) the 2,721 copy net loads read at most 92.8 ps, and the worst paths
+       into the banks beside the keep-out are u_merge.c5_index[94] to g_bank[15].u_bank.data_q[49]
+       (+165.7 ps) and u_merge.c5_index[70] to g_bank[11].u_bank.data_q[45] (+162.2 ps)
    * - 23
      - 4096 / 24 is not whole, so a 171-cycle fill at 24 slots needs slot cycles that hold pieces of two
        beats. There an index (lane, coarse pixel) names one color for two quads.
@@ -239,3 +245,49 @@ form the last table.
        so it does not reach the 171-cycle fill. The design point stays 32 slots, where a slot cycle holds
        one beat.
      - Idrija-CPR specification, section "Slot stream and split beats"
+
+.. list-table:: Pin plan cases (release 1.1)
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - Release 1.1 moves all 1,183 pins of a block whose two revisions were signed off with thin margins
+       (setup +17.7 ps, hold +4.6 ps at FF, the ECO at 2.68% of its 3%, and its estimate at 3.09%), so
+       revision A is placed, clocked and routed again and revision B's ECO is redone.
+     - serious
+     - Release 1.1 is a new pin revision in which both revisions share pins and outline and are signed
+       off again, and release 1.0 stays buildable from its commit. Port-path setup, cone wire, overflow and
+       the ECO estimate are measured against run C4 at placement and global route before detailed routing.
+     - runs P2 and R5 (against run C4), run C5 (sign-off of both revisions, ECO touched share)
+   * - 25
+     - Spans tied to placed logic ("the span of the output buffer", "opposite the fragment input logic")
+       would make the pins follow the netlist again, since they do not exist when the pins are placed.
+     - minor
+     - Spans are computed in um from the fixed outline and the memories' positions, the ready group stands at
+       a fixed y at the middle of the west edge, and the pin script reads no placement.
+     - flow/pins.tcl; floorplan check (pin order, pin list), seen to fail on a moved row and on two swapped
+       bits (run P2)
+   * - 26
+     - scan_en and test_mode beside gpu_clk would lengthen the two widest trees' root wires, which already
+       read over 150 ps (run R3) and 115 to 130 ps under revision B's limit (run E1).
+     - minor
+     - scan_en and test_mode stand at the middle of the north edge.
+     - Idrija-CPR specification, section "Pin plan"; run C5 (transition in revision B's sign-off)
+   * - 27
+     - The cfg_clk chain's pins on the north edge would be some 300 um of scan wire from its 116 flops in the
+       south-west corner, through the capped centre.
+     - minor
+     - The chain's ends stand on the south edge beside the register port, and the stitcher takes each
+       chain's ends from its pins.
+     - scan chain report of run C5 (chain 19), scan shift check of both revisions
+   * - 28
+     - The plan still gave the centre density cap as 60%, which spread the crossbar and merge over the bank
+       field and overflowed M6.
+     - minor
+     - The plan states 80% with that reason.
+     - Idrija-CPR specification, section "Floorplan"

@@ -143,8 +143,8 @@ The broadcast crossbar carries the eight coarse colors of a beat (256 bits) once
 carries only its color index, lane * 4 + coarse pixel. cpr_xbar registers the colors at C3 and C4 in the
 centre, in step with the slot registers. The colors need no logic between C4 and C5, so that cycle is their
 transport into the bank field. C5 holds four copies, one for each bank column (column k holds banks 4k to
-4k+3), and each copy is registered at mid-column in its column's bank channel and drives only the eight bank
-lanes of that column. Each bit of the C4 register drives one net to its four copies, so about 256 color bits
+4k+3), and each copy is registered at mid-column beside its column's lane selectors and drives only the
+eight bank lanes of that column. Each bit of the C4 register drives one net to its four copies, so about 256 color bits
 cross the field, and each net from a copy runs about half a column. The copy nets are the longest of the
 crossbar, and they are built to revision B's transition limit already in revision A (see Sizes and margins).
 
@@ -560,8 +560,12 @@ The floorplan follows the data flow from west to east.
 - Tile memory fills the east half as two double columns. Each double column is two columns of four banks
   facing a shared logic channel of 15.12 um, with the west column in MY (pins east) and the east column in R0
   (pins west). Column k from the west holds banks 4k to 4k+3. The write registers with their lane selectors,
-  the read registers and hold cells sit in the channels, and each channel holds the C5 color copies of its two
-  columns at mid-height. A double column is 2 x 8.36 + 15.12 = 31.84 um wide, and the two stand back to back
+  the read registers and hold cells sit in the channels as far as they fit. The channels are full, so column
+  0's write registers and selectors are placed in the centre west of the column, and column 3's in the store
+  strip. The C5 color copies of a column stand at mid-height beside its selectors: those of columns 1, 2
+  and 3 in the half of the channel that faces the column, and those of column 0 west of it. They go two to
+  a row with free rows every 2.7 um and over the gaps between banks, under a density cap of 40%, so that
+  horizontal wires can cross them. A double column is 2 x 8.36 + 15.12 = 31.84 um wide, and the two stand back to back
   with a blocked gap of 1.08 um. The field is four banks high at a pitch of 34.56 um,
   3 x 34.56 + 33.6 = 137.28 um, and ends at 163.20 um, below the keep-out's lower edge at 166.29 um.
 - A strip of 15.12 um along the east edge holds the store output buffer. The field and the strip take
