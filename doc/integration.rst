@@ -164,8 +164,8 @@ Hand-off
 
 Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
 an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
-equivalent to revision A. The ECO touched 1,945 of revision A's 72,468 placed cells (2.68%), against a limit of
-3%: it added 759 cells, resized 998 and moved 188 to legalize, and removed none (run C4).
+equivalent to revision A. The ECO touched 1,242 of revision A's 73,834 placed cells (1.68%), against a limit of
+3%: it added 452 cells, resized 712 and moved 78 to legalize, and removed none (run C5).
 
 ``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
 ``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. The views are
@@ -237,11 +237,12 @@ block's pins earlier than its own registers by that arrival, so that registers o
 same edge. The timing views carry each clock's insertion (the earliest and latest clock path inside the block), and
 their port arcs count from the clock pin and include it.
 
-The figures below are those of revision A in run C4 (revision B's are the same within 1 ps). They are taken with an ideal edge at the clock pin, inputs
-driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revision's own figures to
-``reports/views.rpt``.
+The figures below are those of revision A in run C5. Revision B's are within 0.3 ps of them except
+store_data's latest clock-to-output, which its ECO moved to 651.0 ps at SS, 453.9 ps at TT and 346.9 ps at FF.
+They are taken with an ideal edge at the clock pin, inputs driven by BUFx2_ASAP7_75t_R and outputs loaded with
+4 fF. make writes each revision's own figures to ``reports/views.rpt``.
 
-.. list-table::
+.. list-table:: Functional mode
    :header-rows: 1
 
    * - Corner
@@ -252,26 +253,42 @@ driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revis
      - store_data clock-to-output
      - frag_valid setup, hold
    * - SS
-     - 258.3 ps
-     - 165.2 to 291.6 ps
-     - 38.7 ps
-     - 36.5 to 40.6 ps
-     - 383.5 to 564.0 ps
-     - 139.5 ps, 195.2 ps
+     - 249.9 ps
+     - 172.1 to 267.8 ps
+     - 41.6 ps
+     - 39.6 to 44.0 ps
+     - 377.4 to 624.1 ps
+     - 188.6 ps, 131.5 ps
    * - TT
-     - 199.9 ps
-     - 128.0 to 222.9 ps
-     - 30.6 ps
-     - 28.9 to 32.0 ps
-     - 285.1 to 404.3 ps
-     - 80.6 ps, 158.5 ps
+     - 192.3 ps
+     - 136.4 to 206.8 ps
+     - 33.1 ps
+     - 31.4 to 35.1 ps
+     - 277.0 to 439.2 ps
+     - 121.3 ps, 114.6 ps
    * - FF
-     - 169.5 ps
-     - 102.6 to 186.1 ps
-     - 26.4 ps
-     - 24.9 to 27.6 ps
-     - 232.0 to 317.0 ps
-     - 44.1 ps, 136.9 ps
+     - 161.8 ps
+     - 110.3 to 176.8 ps
+     - 28.7 ps
+     - 27.2 to 30.4 ps
+     - 221.0 to 337.0 ps
+     - 77.6 ps, 106.3 ps
+
+.. list-table:: Scan shift mode (same clock arrivals and insertion)
+   :header-rows: 1
+
+   * - Corner
+     - scan_out clock-to-output
+     - scan_in setup, hold
+   * - SS
+     - 389.4 to 528.4 ps
+     - 52.8 ps, 176.4 ps
+   * - TT
+     - 285.7 to 377.4 ps
+     - 30.1 ps, 145.0 ps
+   * - FF
+     - 227.5 to 294.7 ps
+     - 15.4 ps, 130.6 ps
 
 The hold times at the pin are long because the input registers see the clock only after the insertion. Data
 launched by top registers that are clocked at the mean arrival, with the budgets' minimum input delay of 0, meets
@@ -280,8 +297,8 @@ them.
 No port arc passes through a memory, and the port figures do not depend on the memories' models. The earliest
 gpu_clk insertion is at the bank memories' clock pins, which are hung early on the tree, and every internal path
 into or out of a memory is timed on the memories' typical-only models derated by 10%. Those figures are estimates,
-and the views include them in each clock's minimum period. In the view sessions the worst setup slack is +19.7 ps
-at SS, +166.9 ps at TT and +238.6 ps at FF.
+and the views include them in each clock's minimum period. In the view sessions of functional mode the worst setup slack is
++14.2 ps at SS, +176.3 ps at TT and +243.0 ps at FF.
 
 Every data input that the block reads has a setup and a hold arc, and gpu_rst_n and cfg_rst_n have a setup arc
 only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
@@ -298,7 +315,7 @@ func.sdc and shift.sdc hold the block's own constraints with every figure resolv
 sign-off command's port budget procedures. Each port delay refers to one register clock pin whose arrival stands for the mean
 register arrival at SS, TT and FF, and the first lines of each file name that pin and its distance from the mean.
 In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. shift.sdc
-therefore refers to a register that no clock gate drives (0.8 ps from the mean in revision A, run C4). For the same
+therefore refers to a register that no clock gate drives (1.0 ps from the mean in revision A, run C5). For the same
 reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode, with these files
 as with the project's own. The timing views of each mode were written from a copy of that mode's file that leaves
 the clock ports without a driving cell.

@@ -768,10 +768,12 @@ The ECO (make revb) starts from revision A's final database and the sign-off ext
 revision B's constraints. It keeps the clock tree, the macros, the pins and every unchanged cell in place,
 repairs transition 10% under 100 ps and hold 5 ps over its limit at SS and FF, legalizes only the new and
 resized cells, routes again only the nets whose pins changed, and repeats once on the rerouted wires. In the
-release run (C4) it added 759 cells, resized 998 and moved 188 to legalize, 1,945 of revision A's 72,468
-placed cells (2.68%). The estimate that each revision A run reports counts one instance for each data net over
-100 ps at SS and each hold end under 10 ps at FF, and read 2,238 (3.09%) for the same layout, since one
-repair often serves several of them.
+release run of release 1.1 (C5) it added 452 cells, resized 712 and moved 78 to legalize, 1,242 of revision A's
+73,834 placed cells (1.68%). The estimate that each revision A run reports counts one instance for each data net
+over 100 ps at SS and each hold end under 10 ps at FF, and read 1,992 (2.70%) for the same layout, since one
+repair often serves several of them. A memory pin that a hold delay cell drives takes a BUFx2 after the delay
+cell in revision A's route stage, because an HB1 cell at a memory pin ends near 130 ps at SS, and 223 pins took
+one in run C5.
 
 Verification
 ------------

@@ -178,3 +178,13 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router
      - not read
      - `Global-route overflow, clock slew and the memory inputs on the new pins <r5_overflow_and_clock_slew.rst>`_
+   * - C5
+     - bac60ea
+     - GDS of both revisions, whole sign-off of both, own checks, hand-off (make signoff, recorded)
+     - +10.8 (A), +9.0 (B)
+     - 0
+     - +7.7 at FF (A, 5 ps), +5.0 at FF (B, 10 ps)
+     - none (global route)
+     - 0 router, 0 in drc
+     - 10,716 (A), 10,752 (B)
+     - `Release run of release 1.1 <c5_release.rst>`_

@@ -13,37 +13,47 @@ hand-off views, in [doc/integration.rst](doc/integration.rst).
 
 <img src="doc/img/layout_final.png" width="300" alt="routed layout of revision A">
 
-The picture is revision A's routed layout from the flow of commit 5e916cf (run R4):
-the bank field in two double columns in the east half, the rate memories near the south edge,
-the keep-out in the north-east corner, and the signal wires on M2 to M7.
+The picture is revision A's routed layout from the release run C5 (commit bac60ea): the bank
+field in two double columns in the east half, the rate memories near the south edge, the
+keep-out in the north-east corner, and the signal wires on M2 to M7.
 
 ## Status
 
-Release 1.0. Both revisions are signed off: `make signoff` on a clean checkout of commit 5e916cf (run C4; the release commit adds only documents, run records and the recorded figures) gave SIGNOFF PASS for revision A (28 checks passed) and SIGNOFF PASS for revision B (29 checks passed), in the same outline and pins, and all 13 of the project's own checks and steps passed. It took 5,584 s (93 minutes) with eight threads for the flow and four for each sign-off run. `signoff run --release` on the same build then gave SIGNOFF PASS for revision A (29 checks, the record check among them) and SIGNOFF PASS for revision B (30 checks). The figures below come from that run unless the last column names another.
+Release 1.1. Both revisions are signed off again with the pins of release 1.1: `make signoff` on a clean checkout of commit bac60ea (run C5; the release commit adds only documents, run records, the layout picture and the recorded figures) gave SIGNOFF PASS for revision A (28 checks passed) and SIGNOFF PASS for revision B (29 checks passed), in the same outline and pins, and all of the project's own checks and steps passed (`signoff: 15 passed, 0 failed`). The figures below come from that run unless the last column names another.
 
-What stays open, each written down in the records: seven mutants survive that no test kills and none is proved equal (tb/README.rst); the global route ends with 2 tracks of overflow at single gcell edges, which detailed routing clears (runs R3, G1); the floorplan places the pins from the netlist alone (run G1); the ECO estimate of each revision A run reads 3.09% against the ECO's actual 2.68% (run C4); the worst clock pin reads 59.0 ps at SS, 1 ps under its limit; and the memories' figures rest on their typical-only views and are estimates. signoff/pending is empty.
+What changed against release 1.0 (commit 68998ea, run C4, which still builds and signs off as it was):
+
+- Pins and outline. The outline is fixed at release 1.0's die, and every pin is computed from the port list, the outline and the memories' positions (flow/pins.tcl), each bus in bit order on a span of its edge: the ready group at the middle of the west edge, store_data over the bank field with its handshake at the middle, the register port and the cfg_clk chain's ends in the south-west, the test controls at the middle of the north edge. Release 1.0's pins followed the netlist and lay in no useful order. Every pin moved, so the GPU top level must take the new pin list (doc/pins.csv, and `pins.csv` in each hand-off). The scan chains are stitched from their fixed pins, the rate record is held beside the ready group and the gpu_clk reset synchronizer at mid-height (runs P2, R5).
+- No global-route overflow. The route stage stops before detailed routing on any overflow, and both global routes now end without any: the color copies are thinned with free lanes, and column 0's copies stand beside its selectors (run R5).
+- Clock slew. Every clock tree net gets the tree's wider spacing, and a memory feed is refused where any pin of its tree net reads over 50 ps: the worst clock pin reads 52.2 ps at SS, against 59.0 ps in release 1.0 (run R5).
+- Memory inputs. A memory pin behind a hold delay cell is driven through a BUFx2, which took the ECO estimate from 3.09% to 2.70% and the ECO itself from 2.68% to 1.68% (runs P2, C5).
+- Hand-off. Each revision's views gain the shift-mode Liberty of every corner and the pin list, and the functional views are named idrija_cpr_func_*.lib (doc/integration.rst).
+
+What stays open, each written down in the records: seven mutants survive that no test kills and none is proved equal (tb/README.rst); the store output cones carry twice the wire of release 1.0's, with over 200 ps of slack (run P2); setup at SS is +10.8 ps, 6.9 ps less than in release 1.0, on the fragment input paths into the registered ready; hold at FF is +5.0 ps in revision B; the margin under the 57 ps clock slew aim is inferred from two routings only (run R5); and the memories' figures rest on their typical-only views and are estimates. signoff/pending is empty.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Sign-off verdict (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | C4 |
-| gpu_clk setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +17.7 ps (TT +164.7 ps, FF +237.4 ps; shift +265.9 ps) | +14.8 ps (TT +164.1 ps, FF +237.3 ps; shift +265.5 ps) | C4 |
-| Hold at SS and FF, both modes | WNS >= 0 at 5 ps uncertainty (A), 10 ps (B) | SS +19.2 ps, FF +4.6 ps | SS +19.1 ps, FF +4.6 ps | C4 |
-| Max transition, data | 150 ps (A), 100 ps (B) | no pin over, every corner and mode | no pin over 100 ps, every corner and mode | C4 |
-| Clock transition at every clock pin (own check) | 60 ps, every corner and mode | worst 59.0 ps at SS, 52.8 ps at TT, 50.8 ps at FF | worst 59.0 ps at SS, 52.8 ps at TT, 50.8 ps at FF | C4 |
-| Memory clock lead at SS and FF | about 43 ps at SS for 10 ps of hold slack at FF | 57.2 ps or more at SS, 23.4 ps or more at FF | same tree (frozen) | C4 |
-| Static IR drop per rail | 3% (21 mV) | 2.01% (14.0 mV) | 2.01% (14.0 mV) | C4 |
-| Router and DRC markers, LVS | none beyond a stock block's | 0 router, 0 DRC, LVS clean | 0 router, 0 DRC, LVS clean | C4 |
-| Fill, drain, latency of the workload | 128, 256 and 12 cycles | 128, 256, 12 | same RTL | C4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (seven survivors, tb/README.rst) | same RTL | C4 |
-| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | same RTL | C4 |
-| Cells | about 50,000 (requirements' estimate) | 54,706 after synthesis, 72,468 placed | 73,227 placed | C4 |
-| Die | at most 37,820 um2 (outline of 46% start utilization) | 164.16 x 196.29 um, 32,223 um2; start utilization 46.03% | same outline and pins (frozen) | C4 |
-| Power, workload at TT | none | 140.9 mW, 120.0 of it in the memories (estimate) | 140.9 mW (estimate) | C4 |
-| SLVT share (own check) | at most 35% of cells | 1.5% (1,069 of 72,468) | 1.5% (1,069 of 73,227) | C4 |
-| Hold buffers (own check) | under 10% of cell area | 2.05% (3,629 cells) | 2.22% (3,923 cells) | C4 |
-| Scan chains (own checks) | about 700 flops at most, all shift | 20 chains, the longest 612; shift passes through all | the same chains; shift passes through all | C4 |
-| Instances touched by the ECO | at most 3% of A's placed cells | (base: 72,468 placed cells) | 1,945 (2.68%): 759 added, 998 resized, 188 moved, 0 removed | C4 |
-| Revision B equal to revision A | proved | (reference) | proved register by register (make equiv-revb), and the command's own equiv passes | C4 |
+| Sign-off verdict (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | C5 |
+| gpu_clk setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +10.8 ps (TT +174.3 ps, FF +241.4 ps; shift +275.4 ps) | +9.0 ps (TT +174.5 ps, FF +241.3 ps; shift +275.5 ps) | C5 |
+| Hold at SS and FF, both modes | WNS >= 0 at 5 ps uncertainty (A), 10 ps (B) | SS +26.7 ps, FF +7.7 ps | SS +27.4 ps, FF +5.0 ps | C5 |
+| Max transition, data | 150 ps (A), 100 ps (B) | no pin over, every corner and mode | no pin over 100 ps, every corner and mode | C5 |
+| Clock transition at every clock pin (own check) | 60 ps, every corner and mode (aim 57 ps at SS) | worst 52.2 ps at SS, 40.6 ps at TT, 38.5 ps at FF | worst 52.1 ps at SS | C5 |
+| Memory clock lead at SS and FF | about 43 ps at SS for 10 ps of hold slack at FF | 56.5 ps or more at SS, 30.2 ps or more at FF | same tree (frozen) | C5 |
+| Static IR drop per rail | 3% (21 mV) | 2.00% (14.0 mV) | 2.00% (14.0 mV) | C5 |
+| Global-route overflow before detailed routing | none | none in either global route | (ECO routes incrementally) | C5 |
+| Router and DRC markers, LVS | none beyond a stock block's | 0 router, 0 DRC, LVS clean | 0 router, 0 DRC, LVS clean | C5 |
+| Fill, drain, latency of the workload | 128, 256 and 12 cycles | 128, 256, 12 | same RTL | C5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (seven survivors, tb/README.rst) | same RTL | C5 |
+| Coverage | 90% of lines and branches | 100% lines, 98.8% branches | same RTL | C5 |
+| Cells | about 50,000 (requirements' estimate) | 54,688 after synthesis, 73,834 placed | 74,286 placed | C5 |
+| Die | at most 32,230 um2 (release 1.0's outline) | 164.16 x 196.29 um, 32,223 um2, fixed; start utilization 46.03% (45% to 47% allowed) | same outline and pins (frozen, pin list compared) | C5 |
+| Pins | bit order on the spans of the specification | 1,183 pins where doc/pins.csv puts them, 15 buses in bit order | the same pins | C5 |
+| Power, workload at TT | none | 141.0 mW, 120.0 of it in the memories (estimate) | 141.0 mW (estimate) | C5 |
+| SLVT share (own check) | at most 35% of cells | 1.2% (893 of 73,834) | 1.2% (893 of 74,286) | C5 |
+| Hold buffers (own check) | under 10% of cell area | 1.73% (3,015 cells) | 1.74% (3,042 cells) | C5 |
+| Scan chains (own checks) | about 700 flops at most, all shift | 20 chains, the longest 612; shift passes through all | the same chains; shift passes through all | C5 |
+| Instances touched by the ECO | at most 3% of A's placed cells | estimate 2.70% (341 nets, 1,651 hold ends) | 1,242 (1.68%): 452 added, 712 resized, 78 moved, 0 removed | C5 |
+| Revision B equal to revision A | proved | (reference) | proved register by register (make equiv-revb), and the command's own equiv passes | C5 |
 
 The runs are recorded in [runs/README.rst](runs/README.rst); runs/signoff.csv holds the main
 figures of both revisions as the sign-off command recorded them.
