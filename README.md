@@ -19,9 +19,9 @@ keep-out in the north-east corner, and the signal wires on M2 to M7.
 
 ## Status
 
-Release 1.1. Both revisions are signed off again with the pins of release 1.1: `make signoff` on a clean checkout of commit bac60ea (run C5; the release commit adds only documents, run records, the layout picture and the recorded figures) gave SIGNOFF PASS for revision A (28 checks passed) and SIGNOFF PASS for revision B (29 checks passed), in the same outline and pins, and all of the project's own checks and steps passed (`signoff: 15 passed, 0 failed`). The figures below come from that run unless the last column names another.
+Release 1.1. Both revisions are signed off again with the pins of release 1.1: `make signoff` on a clean checkout of commit bac60ea (run C5; the release commit adds only documents, run records, the layout picture and the recorded figures) gave SIGNOFF PASS for revision A (28 checks passed) and SIGNOFF PASS for revision B (29 checks passed), in the same outline and pins, and all of the project's own checks and steps passed (`signoff: 15 passed, 0 failed`). It took 4,938 s (82 minutes) with eight threads for the flow and four for each sign-off run. `signoff run --release` on the same build then gave SIGNOFF PASS for revision A (29 checks, the record check among them) and SIGNOFF PASS for revision B (30 checks). The figures below come from that run unless the last column names another.
 
-What changed against release 1.0 (commit 68998ea, run C4, which still builds and signs off as it was):
+Release 1.0 stays buildable from commit 68998ea (run C4): run P2 rebuilt its layout from that commit and its synthesis netlist, with the same scan chains as run C4, though its sign-off was not run again here. What changed against it:
 
 - Pins and outline. The outline is fixed at release 1.0's die, and every pin is computed from the port list, the outline and the memories' positions (flow/pins.tcl), each bus in bit order on a span of its edge: the ready group at the middle of the west edge, store_data over the bank field with its handshake at the middle, the register port and the cfg_clk chain's ends in the south-west, the test controls at the middle of the north edge. Release 1.0's pins followed the netlist and lay in no useful order. Every pin moved, so the GPU top level must take the new pin list (doc/pins.csv, and `pins.csv` in each hand-off). The scan chains are stitched from their fixed pins, the rate record is held beside the ready group and the gpu_clk reset synchronizer at mid-height (runs P2, R5).
 - No global-route overflow. The route stage stops before detailed routing on any overflow, and both global routes now end without any: the color copies are thinned with free lanes, and column 0's copies stand beside its selectors (run R5).
@@ -72,7 +72,7 @@ stage, fill and the stream), runs the sign-off command and the project's own che
 revision B from revision A's final database and sign-off extraction (`make revb`), runs the
 sign-off command on revision B's configuration, proves revision B's netlist equal to revision
 A's (`make equiv-revb`), repeats the own checks on revision B and builds the hand-off views of
-both (`make handoff`). The own checks are the floorplan and scan check, a scan shift through
+both (`make handoff`). The own checks are the floorplan and scan check (with the pin order and the pin list), a scan shift through
 every chain, a four-state reset check, the SLVT share, hold-buffer area and outline, the clock
 slew at every clock pin in every corner and mode, and the ECO estimate. `make signoff RECORD=1`
 also records the main figures in runs/signoff.csv. Other targets: `make bench`, `make sim
