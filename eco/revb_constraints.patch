@@ -3,8 +3,8 @@ to 100 ps of transition. Clock transition (60 ps) and setup uncertainty (30 ps) 
 
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -2,7 +2,7 @@
- create_clock -name gpu_clk -period 1000 [get_ports gpu_clk]
+@@ -7,7 +7,7 @@
+ create_clock -name gpu_clk -period $gpu_period [get_ports gpu_clk]
  create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
  set_clock_uncertainty -setup 30 [all_clocks]
 -set_clock_uncertainty -hold 5 [all_clocks]
@@ -12,7 +12,7 @@ to 100 ps of transition. Clock transition (60 ps) and setup uncertainty (30 ps) 
  set_max_transition -clock_path 60 [all_clocks]
  
  # mode
-@@ -12,7 +12,7 @@
+@@ -17,7 +17,7 @@
  set_case_analysis 0 [get_ports test_mode]
  
  # electrical
