@@ -68,8 +68,9 @@ set_clock_latency 0 [all_clocks]
 # The fragment inputs' paths into the registered ready and its slot-cycle count are the longest
 # of the block, and their registers sit on a short branch of the clock tree, so the routed design
 # gives them less than the ideal-clock estimate (run R4: -0.1 ps at sign-off). Synthesis times
-# them 50 ps tighter than the constraints do.
-set_input_delay -clock gpu_clk -max 400 [get_ports {frag_valid frag_store frag_lane_valid* frag_color* frag_coverage* frag_x* frag_y* frag_rate*}]
+# them 50 ps tighter than the constraints do, which give them 35% of the gpu_clk period.
+set frag_input_delay [expr {0.35 * [get_property [get_clocks gpu_clk] period] + 50}]
+set_input_delay -clock gpu_clk -max $frag_input_delay [get_ports {frag_valid frag_store frag_lane_valid* frag_color* frag_coverage* frag_x* frag_y* frag_rate*}]
 
 synthesize -stages $out/stages
 

@@ -18,39 +18,39 @@ SS_LIBS := $(foreach vt,RVT LVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_n
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 
 # synthesis
-SYNTH_OPTIONS = out=build/synth platform=$(FLOW_HOME)/platforms/asap7 top=$(TOP) \
-	sdc=constraints/func.sdc slots=$(SLOTS) threads=4
+SYNTH_OPTIONS = out=$(BUILD)/synth platform=$(FLOW_HOME)/platforms/asap7 top=$(TOP) \
+	sdc=$(SDC_DIR)/func.sdc slots=$(SLOTS) threads=4
 
 .PHONY: synth equiv
 
-synth: build/synth/$(TOP).v
+synth: $(BUILD)/synth/$(TOP).v
 
-$(eval $(call stamp,synth_$(SLOTS),design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp,synth_$(SLOTS),design.json $(RTL_FILES) $(SDC_DIR)/func.sdc tools/synth.tcl tools/tools.mk))
 
-build/synth/$(TOP).v: $(BUILD)/stamps/synth_$(SLOTS).sha
-	mkdir -p build/synth
-	$(SYNTH) tools/synth.tcl $(SYNTH_OPTIONS) $(RTL_FILES) > build/synth/synth.log 2>&1 || { tail -n 20 build/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' build/synth/synth.log
+$(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth_$(SLOTS).sha
+	mkdir -p $(BUILD)/synth
+	$(SYNTH) tools/synth.tcl $(SYNTH_OPTIONS) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
 
 # equivalence
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real
-# build/equiv with its inputs in build/equiv/in. scan outputs are taken off both sides, since the
+# $(BUILD)/equiv with its inputs in $(BUILD)/equiv/in. scan outputs are taken off both sides, since the
 # chains exist only in the layout, and scan_en is held at 0.
-EQUIV_NETLIST ?= build/synth/$(TOP).v
+EQUIV_NETLIST ?= $(BUILD)/synth/$(TOP).v
 comma := ,
 EQUIV_LIB_LIST = $(subst ' ','$(comma) ',$(strip $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)')))
 
-equiv: $(EQUIV_NETLIST) build/synth/$(TOP).v tools/eqcheck.yaml
-	rm -rf build/equiv
-	mkdir -p build/equiv/in
+equiv: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v tools/eqcheck.yaml
+	rm -rf $(BUILD)/equiv
+	mkdir -p $(BUILD)/equiv/in
 	$(SYNTH) ref --top $(TOP) -G SLOTS=$(SLOTS) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
-		--remove-port scan_out --findings build/equiv/in/ref.findings -o build/equiv/in/ref.v \
-		$(RTL_FILES) > build/equiv/ref.log 2>&1 || { cat build/equiv/ref.log; exit 1; }
+		--remove-port scan_out --findings $(BUILD)/equiv/in/ref.findings -o $(BUILD)/equiv/in/ref.v \
+		$(RTL_FILES) > $(BUILD)/equiv/ref.log 2>&1 || { cat $(BUILD)/equiv/ref.log; exit 1; }
 	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
-		$(EQUIV_NETLIST) > build/equiv/in/net.v
-	cp -R build/synth/stages build/equiv/in/stages
-	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml > build/equiv/job.yaml
-	cd "$$(realpath build/equiv)" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|ERROR|error' run.log; exit $$status; }
+		$(EQUIV_NETLIST) > $(BUILD)/equiv/in/net.v
+	cp -R $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
+	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml > $(BUILD)/equiv/job.yaml
+	cd "$$(realpath $(BUILD)/equiv)" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|ERROR|error' run.log; exit $$status; }
 
 # four-state simulation of one scenario
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -58,30 +58,30 @@ T ?= workload
 
 .PHONY: sim
 sim:
-	mkdir -p build/sim
-	printf '%s\n' $(MACRO_MODELS) $(SIM_KIT_CELLS) $(RTL_FILES) $(BENCH) > build/sim/files.f
-	$(SIM) $(SIM_OPTIONS) -f build/sim/files.f --top cpr_tb +test=$(T) +period_ns=1 2>&1 | tee build/sim/$(T).log | tail -n 5
-	tail -n 1 build/sim/$(T).log | grep -qx 'BENCH PASS'
+	mkdir -p $(BUILD)/sim
+	printf '%s\n' $(MACRO_MODELS) $(SIM_KIT_CELLS) $(RTL_FILES) $(BENCH) > $(BUILD)/sim/files.f
+	$(SIM) $(SIM_OPTIONS) -f $(BUILD)/sim/files.f --top cpr_tb +test=$(T) +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(BUILD)/sim/$(T).log | tail -n 5
+	tail -n 1 $(BUILD)/sim/$(T).log | grep -qx 'BENCH PASS'
 
 # reset check: four-state simulation of the synthesized netlist from X
-RESET_X_NETLIST ?= build/synth/$(TOP).v
+RESET_X_NETLIST ?= $(BUILD)/synth/$(TOP).v
 
 .PHONY: reset-x-check
 reset-x-check: $(RESET_X_NETLIST)
-	SIM="$(SIM) $(SIM_OPTIONS) -nospecify" bash scripts/reset_x_check.sh $(RESET_X_NETLIST)
+	SIM="$(SIM) $(SIM_OPTIONS) -nospecify" RESET_X_DIR=$(BUILD)/dft/reset_x bash scripts/reset_x_check.sh $(RESET_X_NETLIST)
 
 # revision B against revision A, netlist to netlist, register by register; the ECO adds and resizes
 # buffers only, so every register pairs with its namesake and scan_en is held at 0
-EQUIV_REVA_NETLIST ?= build/pnr/final.v
-EQUIV_REVB_NETLIST ?= build/revb/final.v
+EQUIV_REVA_NETLIST ?= $(BUILD)/pnr/final.v
+EQUIV_REVB_NETLIST ?= $(BUILD)/revb/final.v
 
 .PHONY: equiv-revb
 equiv-revb: $(EQUIV_REVA_NETLIST) $(EQUIV_REVB_NETLIST)
-	rm -rf build/equiv_revb
-	mkdir -p build/equiv_revb/in
-	cp $(EQUIV_REVA_NETLIST) build/equiv_revb/in/reva.v
-	cp $(EQUIV_REVB_NETLIST) build/equiv_revb/in/revb.v
-	cd "$$(realpath build/equiv_revb)" && { $(EQUIV) in/reva.v in/revb.v --top $(TOP) \
+	rm -rf $(BUILD)/equiv_revb
+	mkdir -p $(BUILD)/equiv_revb/in
+	cp $(EQUIV_REVA_NETLIST) $(BUILD)/equiv_revb/in/reva.v
+	cp $(EQUIV_REVB_NETLIST) $(BUILD)/equiv_revb/in/revb.v
+	cd "$$(realpath $(BUILD)/equiv_revb)" && { $(EQUIV) in/reva.v in/revb.v --top $(TOP) \
 		$(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --paired --clock gpu_clk --clock cfg_clk \
 		--const scan_en=0 --report report.json --log eqcheck.log --threads 4 --wall 1800 > run.log 2>&1; \
 		status=$$?; tail -n 3 run.log; exit $$status; }
