@@ -3,7 +3,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := idrija_cpr
-BUILD := build
 THREADS ?= 8
 PYTHON ?= python3
 
@@ -25,6 +24,29 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# grades
+# The fast grade runs gpu_clk at 0.9 ns and is held to the second stepping's hold uncertainty and
+# transition from the start, so its constraints are copies with revision B's patch. It is built
+# from the same RTL and scripts in a folder of its own. Every step reads the period from
+# GPU_PERIOD (ps) and the grade's settings from GRADE.
+GRADE ?= base
+ifeq ($(GRADE),base)
+BUILD := build
+SDC_DIR := constraints
+GPU_PERIOD := 1000
+SIM_PERIOD_NS := 1
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+else ifeq ($(GRADE),fast)
+BUILD := build/fast
+SDC_DIR := $(BUILD)/constraints
+GPU_PERIOD := 900
+SIM_PERIOD_NS := 0.9
+SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
+else
+$(error GRADE is base or fast, not $(GRADE))
+endif
+export GRADE GPU_PERIOD
+
 include tools/tools.mk
 include flow/stages.mk
 include flow/scan.mk
@@ -34,7 +56,9 @@ CTS_INPUT := $(PNR_DIR)/5_stitch.odb
 include flow/route.mk
 include flow/eco.mk
 include flow/checks.mk
+ifeq ($(GRADE),base)
 include flow/handoff.mk
+endif
 
 .PHONY: help
 help:
@@ -50,6 +74,7 @@ help:
 	@echo "make revb        revision B: the constraint patch and the ECO on revision A's final database, to GDS"
 	@echo "make signoff     everything to GDS, then the sign-off command and the own checks"
 	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics and constraints of both revisions"
+	@echo "GRADE=fast       any flow target for the fast grade (gpu_clk 0.9 ns) in build/fast; make GRADE=fast final"
 
 # reference model and scenarios
 .PHONY: cases model-test
@@ -66,17 +91,21 @@ model:
 # bench in the sign-off command
 .PHONY: bench
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-.PHONY: ci
+.PHONY: ci signoff handoff
+ifeq ($(GRADE),base)
 ci:
 	@bash scripts/ci_steps.sh
 
 # every result from a clean checkout to GDS, then the sign-off command and the own checks
-.PHONY: signoff
 signoff: final
 	@bash scripts/signoff_steps.sh
 
 # views for the GPU top level, after the sign-off of each revision
-.PHONY: handoff
 handoff: handoff-reva handoff-revb
+else
+# CI, the release's sign-off steps and the hand-off cover revisions A and B only
+ci signoff handoff:
+	@echo "make $@ is for the base grade; the fast grade is signed off with $(SIGNOFF_CONFIG)"; exit 1
+endif

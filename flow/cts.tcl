@@ -495,7 +495,8 @@ foreach inst [$block getInsts] {
   dict set inst_names_before [$inst getName] 1
 }
 # The memory inputs are held to 10 ps at the fast corner, as the frozen tree of the second
-# stepping needs, so their clock pins carry 5 ps more hold uncertainty while hold is repaired.
+# stepping needs, so their clock pins carry that hold uncertainty while hold is repaired, and
+# the constraints' own figure again afterwards.
 set memory_clock_pin_names {}
 dict for {name pins} $memory_pins {
   foreach pin_iterm $pins {
@@ -506,7 +507,7 @@ set_clock_uncertainty -hold 10 [get_pins $memory_clock_pin_names]
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_case_analysis 0 [get_ports $scan_enable_port]
-set_clock_uncertainty -hold 5 [get_pins $memory_clock_pin_names]
+unset_clock_uncertainty -hold [get_pins $memory_clock_pin_names]
 set hold_cells 0
 set hold_area 0.0
 foreach inst [$block getInsts] {

@@ -1,7 +1,25 @@
 # repair on the routed database, and the revision B ECO
 # Both run flow/repair.tcl at a fixed four threads, since the router's wires depend on the count.
 REPAIR_THREADS := 4
-REPAIR_SHIFT_SDC ?= constraints/shift.sdc
+REPAIR_SHIFT_SDC ?= $(SDC_DIR)/shift.sdc
+REVB_PATCH := eco/revb_constraints.patch
+
+# the second stepping's constraints: copies of both modes' files with revision B's patch, in
+# folder $(1)/constraints, made again when stamp $(2) changes
+define second_stepping_constraints
+$(1)/constraints/func.sdc $(1)/constraints/shift.sdc &: $(2)
+	rm -rf $(1)/constraints
+	mkdir -p $(1)/constraints
+	cp $(3) $(1)/constraints/
+	patch -s -p1 -d $(1) < $(REVB_PATCH)
+endef
+
+# The fast grade reads such copies from the start. The stamps that hash them wait for them.
+ifeq ($(GRADE),fast)
+$(eval $(call stamp,fast_constraints,constraints/func.sdc constraints/shift.sdc $(REVB_PATCH)))
+$(eval $(call second_stepping_constraints,$(BUILD),$(BUILD)/stamps/fast_constraints.sha,constraints/func.sdc constraints/shift.sdc))
+$(foreach stage,synth_$(SLOTS) pnr_place pnr_stitch pnr_cts pnr_repair,$(BUILD)/stamps/$(stage).sha): | $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
+endif
 
 $(eval $(call stamp,pnr_repair,flow/eco.mk flow/repair.tcl tools/pnr_hooks.tcl $(PNR_SDC) $(REPAIR_SHIFT_SDC)))
 
@@ -24,11 +42,12 @@ repair: $(PNR_DIR)/8_repair.odb
 # revision B
 # The ECO starts from revision A's final database and the sign-off extraction of it, and never
 # rebuilds them: both must be there from a finished run of revision A.
+.PHONY: revb revb-inputs
+ifeq ($(GRADE),base)
 REVB_DIR := $(BUILD)/revb
 REVB_START := $(PNR_DIR)/final.odb
 REVB_SPEF_DIR := $(BUILD)/signoff/$(TOP)/parasitics
 REVB_SPEF := $(foreach corner,SS TT FF,$(REVB_SPEF_DIR)/$(corner).spef)
-REVB_PATCH := eco/revb_constraints.patch
 
 # The ECO's repairs aim 10% under the 100 ps limit, since the rerouted wires of a first try ended
 # up to 5.5 ps over it, and 5 ps over the hold limit. A second round repairs on the rerouted
@@ -38,7 +57,6 @@ REVB_HOLD_MARGIN := 5
 REVB_ROUNDS := 2
 REVB_SDC_SOURCES := $(PNR_SDC) $(REPAIR_SHIFT_SDC)
 
-.PHONY: revb revb-inputs
 revb-inputs:
 	@for file in $(REVB_START) $(REVB_SPEF); do \
 		test -s $$file || { echo "revb: $$file is missing; revision B needs revision A's final database and its sign-off extraction"; exit 1; }; \
@@ -47,11 +65,7 @@ revb-inputs:
 $(eval $(call stamp,revb,flow/eco.mk flow/repair.tcl flow/settings.tcl tools/pnr_hooks.tcl flow/gds.py $(REVB_PATCH) $(REVB_SDC_SOURCES) $(REVB_START) $(REVB_SPEF)))
 $(BUILD)/stamps/revb.sha: | revb-inputs
 
-$(REVB_DIR)/constraints/func.sdc $(REVB_DIR)/constraints/shift.sdc &: $(BUILD)/stamps/revb.sha
-	rm -rf $(REVB_DIR)/constraints
-	mkdir -p $(REVB_DIR)/constraints
-	cp $(REVB_SDC_SOURCES) $(REVB_DIR)/constraints/
-	patch -s -p1 -d $(REVB_DIR) < $(REVB_PATCH)
+$(eval $(call second_stepping_constraints,$(REVB_DIR),$(BUILD)/stamps/revb.sha,$(REVB_SDC_SOURCES)))
 
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_DIR := $(REVB_DIR)
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v: PNR_SDC := $(REVB_DIR)/constraints/func.sdc
@@ -68,3 +82,7 @@ $(REVB_DIR)/final.gds: $(REVB_DIR)/final.def
 	tail -n 3 $(REVB_DIR)/logs/gds.log
 
 revb: $(REVB_DIR)/final.gds $(REVB_DIR)/final.v
+else
+revb:
+	@echo "make revb is the ECO of the base grade; the fast grade takes the second stepping's figures from the start"; exit 1
+endif

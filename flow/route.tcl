@@ -84,7 +84,7 @@ set_clock_uncertainty -hold 10 [get_pins $memory_clock_pins]
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports $scan_enable_port]
-set_clock_uncertainty -hold 5 [get_pins $memory_clock_pins]
+unset_clock_uncertainty -hold [get_pins $memory_clock_pins]
 
 # memory inputs behind a delay cell
 # A hold buffer is a weak delay cell, and one that drives a memory pin ends near 130 ps at SS,

@@ -12,10 +12,20 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
+# grade
+# The base grade is revision A's. The fast grade runs gpu_clk at GPU_PERIOD (900 ps), which the
+# constraints read, and is built in its own folder from the second stepping's constraint copies.
+set grade [flow_setting GRADE base]
+if {$grade ni {base fast}} {
+  error "GRADE is base or fast, not $grade"
+}
+set build_dir [dict get {base build fast build/fast} $grade]
+set sdc_dir [dict get {base constraints fast build/fast/constraints} $grade]
+
 set platform_dir [flow_setting PLATFORM_DIR [file join [flow_setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set netlist [flow_setting NETLIST build/synth/$design_top.v]
-set sdc_file [flow_setting SDC_FILE constraints/func.sdc]
-set results_dir [flow_setting RESULTS_DIR build/pnr]
+set netlist [flow_setting NETLIST $build_dir/synth/$design_top.v]
+set sdc_file [flow_setting SDC_FILE $sdc_dir/func.sdc]
+set results_dir [flow_setting RESULTS_DIR $build_dir/pnr]
 set reports_dir [file join $results_dir reports]
 
 # at most 8 threads
@@ -65,10 +75,12 @@ set supply_top_layer M9
 # floorplan
 # The outline is release 1.0's, which came from 46% at height/width 1.20, and the pins stand
 # on it, so it is fixed. A netlist that no longer fits it at 45% to 47% stops the floorplan.
+# The fast grade's synthesis sizes cells up, so it may start at up to 48%, beyond which the
+# wire-bound crossbar loses its tracks.
 set die_width 164.16
 set die_height 196.29
 set core_margin 2.16
-set utilization_range {45.0 47.0}
+set utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0}} $grade]
 set keepout_size 30.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 

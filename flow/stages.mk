@@ -1,7 +1,7 @@
 # layout stages through global placement
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST := $(BUILD)/synth/$(TOP).v
-PNR_SDC ?= constraints/func.sdc
+PNR_SDC ?= $(SDC_DIR)/func.sdc
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR_DIR) NUM_CORES=$(THREADS)
 OPENROAD ?= openroad
 

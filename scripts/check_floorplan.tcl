@@ -6,7 +6,8 @@ set scan_def [flow_setting SCAN_DEF $results_dir/2_scan.def]
 
 # targets of the specification
 set target_die {164.16 196.29}
-set target_utilization_range {45.0 47.0}
+# the fast grade may start at up to 48%
+set target_utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0}} $grade]
 set aspect_range {1.15 1.25}
 set target_keepout 30.0
 set target_channel 14.0

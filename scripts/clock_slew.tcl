@@ -10,7 +10,7 @@ set_thread_count [flow_setting NUM_CORES 4]
 if {$corner ni {SS TT FF}} {
   error "clock slew: unknown corner $corner"
 }
-set mode_sdc constraints/$mode.sdc
+set mode_sdc $sdc_dir/$mode.sdc
 foreach file [list $layout $mode_sdc {*}[expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file readable $file]} {
     error "clock slew: cannot read $file"

@@ -2,10 +2,17 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # every setup endpoint that misses at SS, grouped by register or port name with the bit indices
 # taken out, with its count, worst slack and worst path
+# SPEF=placement estimates the wires from the placement, and IDEAL_CLOCKS=1 times a layout that
+# has no clock tree yet.
 set layout [flow_setting LAYOUT_DEF build/pnr/final.def]
 set spef [flow_setting SPEF build/signoff/idrija_cpr/parasitics/SS.spef]
 set report [flow_setting GROUPS_REPORT build/checks/endpoint_groups.rpt]
-foreach file [list $layout $spef $sdc_file] {
+set ideal_clocks [flow_setting IDEAL_CLOCKS 0]
+set inputs [list $layout $sdc_file]
+if {$spef ne "placement"} {
+  lappend inputs $spef
+}
+foreach file $inputs {
   if {![file readable $file]} {
     error "endpoint groups: cannot read $file"
   }
@@ -18,10 +25,18 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_def $layout
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$ideal_clocks}]
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-read_spef $spef
+if {!$ideal_clocks} {
+  set_propagated_clock [all_clocks]
+}
+if {$spef eq "placement"} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 
 proc group_name {pin} {
   set name [get_full_name $pin]
