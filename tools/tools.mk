@@ -52,6 +52,30 @@ equiv: $(EQUIV_NETLIST) build/synth/$(TOP).v tools/eqcheck.yaml
 	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml > build/equiv/job.yaml
 	cd "$$(realpath build/equiv)" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|ERROR|error' run.log; exit $$status; }
 
+# the current netlist against a released RTL, for a change that keeps every register. the released
+# sources are taken from git into build/equiv_release/rtl, never into the checkout, and the job is
+# the one above.
+EQUIV_RELEASE ?= ea6b84f
+EQUIV_RELEASE_DIR = build/equiv_release
+
+.PHONY: equiv-release
+equiv-release: build/synth/$(TOP).v tools/eqcheck.yaml
+	rm -rf $(EQUIV_RELEASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_DIR)/in $(EQUIV_RELEASE_DIR)/rtl
+	git show $(EQUIV_RELEASE):design.json > $(EQUIV_RELEASE_DIR)/design.json
+	for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_RELEASE_DIR)/design.json); do \
+		git show $(EQUIV_RELEASE):$$file > $(EQUIV_RELEASE_DIR)/rtl/$$(basename $$file) || exit 1; \
+	done
+	cd $(EQUIV_RELEASE_DIR) && $(SYNTH) ref --top $(TOP) -G SLOTS=$(SLOTS) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+		--remove-port scan_out --findings in/ref.findings -o in/ref.v \
+		$$(python3 -c 'import json; print(" ".join("rtl/" + f.split("/")[-1] for f in json.load(open("design.json"))["files"]))') \
+		> ref.log 2>&1 || { cat ref.log; exit 1; }
+	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
+		build/synth/$(TOP).v > $(EQUIV_RELEASE_DIR)/in/net.v
+	cp -R build/synth/stages $(EQUIV_RELEASE_DIR)/in/stages
+	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml > $(EQUIV_RELEASE_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_RELEASE_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|ERROR|error' run.log; exit $$status; }
+
 # four-state simulation of one scenario
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 T ?= workload
