@@ -44,11 +44,12 @@ module cpr_frag_in #(
   logic             ready_q;
   logic [7:0]       rate;
   logic [383:0]     record_hot;
-  logic [2:0]       log_area [2];
-  logic [7:0]       slot_count;
+  logic [4:0]       need [2];
+  logic [7:1]       over;
   logic [2:0]       extra;
   logic [2:0]       wait_q;
   logic [2:0]       wait_next;
+  logic             wait_done;
   logic             locked_q;
   logic             locked_next;
   logic [BEAT-1:0]  beat;
@@ -89,6 +90,16 @@ module cpr_frag_in #(
     one_hot = {value[1], value == 2'd1, value == 2'd0};
   endfunction
 
+  // whether a lane needs more than limit slots, from its need bits below
+  function automatic logic exceeds(input logic [4:0] lane_need, input int limit);
+    exceeds = limit < 0;
+    for (int k = 4; k >= 0; k--) begin
+      if (limit >= 0 && (4 << k) > limit) begin
+        exceeds = lane_need[k];
+      end
+    end
+  endfunction
+
   // The record is kept one-hot per axis so that the late port bits only pick
   // an entry and then a combined value worked out beside the lookup. The
   // entry is picked by decoded origin bits, not a mux tree, which would put
@@ -99,14 +110,19 @@ module cpr_frag_in #(
     end
   end
 
+  // Each axis leaves the lookup as a thermometer (at least 1, exactly 2) rather
+  // than a binary rate, so the aspect rule and each need bit below take a gate
+  // or two where an adder stood.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [7:0] column;
       logic [7:0] line;
       logic [5:0] image;
       logic [2:0] how;
-      logic [1:0] width;
-      logic [1:0] height;
+      logic [1:0] pick_wide;
+      logic [1:0] pick_high;
+      logic [1:0] wide;
+      logic [1:0] high;
       column = 8'b1 << frag_x[6*l+3 +: 3];
       line = 8'b1 << frag_y[6*l+3 +: 3];
       image = 6'h0;
@@ -114,34 +130,43 @@ module cpr_frag_in #(
         image = image | (record_hot[6*e +: 6] & {6{line[e / 8] & column[e % 8]}});
       end
       how = rate_enable ? mode : 3'd0;
-      width = 2'd0;
-      height = 2'd0;
+      wide = 2'b00;
+      high = 2'b00;
       for (int v = 0; v < 3; v++) begin
-        width = width | (combine(clamp(frag_rate[4*l+2 +: 2]), 2'(v), how) & {2{image[3+v]}});
-        height = height | (combine(clamp(frag_rate[4*l +: 2]), 2'(v), how) & {2{image[v]}});
+        pick_wide = combine(clamp(frag_rate[4*l+2 +: 2]), 2'(v), how);
+        pick_high = combine(clamp(frag_rate[4*l +: 2]), 2'(v), how);
+        wide = wide | ({pick_wide[1], pick_wide != 2'd0} & {2{image[3+v]}});
+        high = high | ({pick_high[1], pick_high != 2'd0} & {2{image[v]}});
       end
-      if (width == 2'd2 && height == 2'd0) begin
-        width = 2'd1;
-      end
-      if (height == 2'd2 && width == 2'd0) begin
-        height = 2'd1;
-      end
-      rate[4*l +: 4] = {width, height};
-      log_area[l] = {1'b0, width} + {1'b0, height};
+
+      // aspect rule, 4x1 and 1x4 become 2x1 and 1x2
+      rate[4*l+2 +: 2] = {wide[1] & high[0], wide[0] & ~(wide[1] & high[0])};
+      rate[4*l +: 2] = {high[1] & wide[0], high[0] & ~(high[1] & wide[0])};
+
+      // slot need of a valid lane is 4 << log area, so need[k] is log area >= k
+      need[l][0] = frag_lane_valid[l];
+      need[l][1] = frag_lane_valid[l] & (wide[0] | high[0]);
+      need[l][2] = frag_lane_valid[l] & wide[0] & high[0];
+      need[l][3] = frag_lane_valid[l] & ((wide[1] & high[0]) | (wide[0] & high[1]));
+      need[l][4] = frag_lane_valid[l] & wide[1] & high[1];
     end
   end
 
   // slot cycles of the beat being offered, less one
+  // The beat needs more than p slot cycles exactly when lane 0 needs at least
+  // some power of two and lane 1 more than the rest, so each boundary is an
+  // OR of a few need bits, in place of an adder and comparators.
   always_comb begin
-    slot_count = 8'd0;
-    for (int l = 0; l < 2; l++) begin
-      if (frag_lane_valid[l]) begin
-        slot_count = slot_count + (8'd4 << log_area[l]);
+    over = '0;
+    for (int p = 1; p < 8 && p * SLOTS < 128; p++) begin
+      over[p] = exceeds(need[1], p * SLOTS);
+      for (int k = 0; k < 5; k++) begin
+        over[p] = over[p] | (need[0][k] & exceeds(need[1], p * SLOTS - (4 << k)));
       end
     end
     extra = 3'd0;
-    for (int p = 1; p * SLOTS < 128; p++) begin
-      if (slot_count > 8'(p * SLOTS)) begin
+    for (int p = 1; p < 8 && p * SLOTS < 128; p++) begin
+      if (over[p]) begin
         extra = 3'(p);
       end
     end
@@ -218,6 +243,8 @@ module cpr_frag_in #(
 
   // registered frag_ready
   assign wait_next = accept ? extra : wait_q - {2'b00, wait_q != 3'd0};
+  // wait_next is zero, read from over[1] rather than through the encoding of extra
+  assign wait_done = accept ? ~over[1] : wait_q <= 3'd1;
   assign locked_next = (locked_q | (accept & frag_store)) & ~tile_done;
 
   always_ff @(posedge clk) begin
@@ -227,7 +254,7 @@ module cpr_frag_in #(
       locked_q <= 1'b0;
     end else begin
       ready_q <= enable & ~clearing & ~hold & ~locked_next & ~tile_done & record_valid & ~stall
-                 & wait_next == 3'd0 & {1'b0, c0_valid_next} + {1'b0, skid_count_next} <= 3'd2;
+                 & wait_done & {1'b0, c0_valid_next} + {1'b0, skid_count_next} <= 3'd2;
       wait_q <= wait_next;
       locked_q <= locked_next;
     end
