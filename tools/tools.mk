@@ -5,6 +5,10 @@ SIM = poppy sim
 SIM_OPTIONS = --timescale 1ns/1ps
 EQUIV = eqcheck
 
+# read_spef's warnings of a net, instance, pin or node that the layout lacks, as laypnr numbers
+# them (1647, 1650, 1654) and as the timer of stock OpenROAD does (1648, 1650)
+PNR_SPEF_WARNINGS := STA-(1647|1648|1650|1654)
+
 # design
 TOP ?= idrija_cpr
 SLOTS ?= 32
