@@ -170,7 +170,8 @@ equivalent to revision A. The ECO touched 1,242 of revision A's 73,834 placed ce
 ``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
 ``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. The views are
 taken from the routed layout as it stands and from the sign-off extraction of that layout. The target fails when
-the extraction is missing or older than the layout. Revision B's layout, extraction and patched constraints are
+the extraction is missing, when its design name, nets, ports or cell pins differ from the layout's, or when the
+timer warns of a net, pin or node of the extraction that the layout lacks. File dates are not compared. Revision B's layout, extraction and patched constraints are
 written by the ECO, and until they exist its target lists them as missing and fails. The checks on each
 revision's views are written to ``reports/`` in its folder.
 

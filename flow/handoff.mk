@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 # inputs by revision
 # Revision A is the routed layout of this flow. Revision B is the ECO on it, with its own
 # layout, sign-off extraction and patched constraints. The sign-off's extraction has no rule
-# here, so the views take it as it stands and check that it is not older than the layout.
+# here, so the views take it as it stands once its nets are found to be the layout's.
 HANDOFF_NAME_reva := revision A
 HANDOFF_LAYOUT_reva := $(PNR_DIR)/final
 HANDOFF_SPEF_reva := $(BUILD)/signoff/$(TOP)/parasitics
@@ -29,11 +29,25 @@ HANDOFF_ENV = NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 # revision A's pins.
 HANDOFF_PINS := $(PNR_DIR)/pins.csv
 
-# A view is made only beside the parasitics of its revision, whose copies fail when the
-# extraction is older than the layout. A layout that was rebuilt after its sign-off therefore
-# yields no views.
+# parasitics
+# A view is made only beside the parasitics of its revision. Each corner's SPEF is copied only
+# if its design name, its nets and every net's ports and cell pins (with the cell of each) are
+# those of the revision's layout, so a SPEF of another revision or of an earlier layout yields
+# no views, whatever the dates of the files. Wire shapes are not compared.
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(corner).spef)
 
+# read_spef's warnings of a net, instance, pin or node that the layout lacks fail the step
+# that read the SPEF; the router's numbers for them are set in tools/tools.mk.
+HANDOFF_SPEF_WARNINGS := $(PNR_SPEF_WARNINGS)
+define handoff_spef_warnings
+@if grep -qE '$(HANDOFF_SPEF_WARNINGS)' $(1); then \
+	  grep -m 5 -E '$(HANDOFF_SPEF_WARNINGS)' $(1); \
+	  echo "$(1): read_spef gave $$$$(grep -cE '$(HANDOFF_SPEF_WARNINGS)' $(1)) warnings of nets, pins or nodes that the layout lacks"; \
+	  rm -f $(2); exit 1; \
+	fi
+endef
+
+$(eval $(call stamp,handoff_parasitics,flow/settings.tcl flow/handoff_nets.tcl scripts/spef_match.py))
 $(eval $(call stamp,handoff_sdc,flow/settings.tcl flow/handoff_sdc.tcl flow/handoff_check_sdc.tcl))
 $(eval $(call stamp,handoff_abstract,flow/settings.tcl flow/handoff_abstract.tcl))
 $(eval $(call stamp,handoff_model,flow/settings.tcl flow/handoff_model.tcl flow/handoff_check_views.tcl))
@@ -50,6 +64,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(2)_$(corner).li
 	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb MODE=$(2) CORNER=$$* MODEL_SDC=$$< SPEF=$(HANDOFF_DIR)/$(1)/$(TOP)_$$*.spef MODEL=$$@ \
 		$(PNR) -exit flow/handoff_model.tcl > $(HANDOFF_DIR)/$(1)/logs/model_$(2)_$$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/model_$(2)_$$*.log; exit 1; }
+	$(call handoff_spef_warnings,$(HANDOFF_DIR)/$(1)/logs/model_$(2)_$$*.log,$$@)
 endef
 
 # views of one revision, $(1)
@@ -80,11 +95,18 @@ $(HANDOFF_DIR)/$(1)/$(TOP).v: $(HANDOFF_LAYOUT_$(1)).v $(call handoff_spef,$(1))
 	if grep -qE '^ *(FILLER|TAPCELL)' $$<; then echo "$$< holds fill or tap cells"; exit 1; fi
 	cp $$< $$@
 
-$(call handoff_spef,$(1)): $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef: $(HANDOFF_SPEF_$(1))/%.spef $(HANDOFF_LAYOUT_$(1)).odb
-	@mkdir -p $$(@D)
-	@if [ $$< -ot $(HANDOFF_LAYOUT_$(1)).odb ]; then \
-	  echo "$$< is older than $(HANDOFF_LAYOUT_$(1)).odb: $(HANDOFF_SOURCE_$(1)) must extract this layout first"; exit 1; \
-	fi
+$(HANDOFF_DIR)/$(1)/work/nets.txt: $(HANDOFF_LAYOUT_$(1)).odb $(BUILD)/stamps/handoff_parasitics.sha
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/logs
+	$(HANDOFF_ENV) LAYOUT=$$< NET_LIST=$$@ \
+		$(PNR) -exit flow/handoff_nets.tcl > $(HANDOFF_DIR)/$(1)/logs/nets.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/nets.log; exit 1; }
+
+$(call handoff_spef,$(1)): $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef: $(HANDOFF_SPEF_$(1))/%.spef $(HANDOFF_DIR)/$(1)/work/nets.txt
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/logs
+	$(PYTHON) scripts/spef_match.py $(HANDOFF_DIR)/$(1)/work/nets.txt $$< > $(HANDOFF_DIR)/$(1)/logs/spef_$$*.log \
+		|| { cat $(HANDOFF_DIR)/$(1)/logs/spef_$$*.log; \
+		     echo "$(HANDOFF_NAME_$(1)): $(HANDOFF_SOURCE_$(1)) must extract $(HANDOFF_LAYOUT_$(1)).odb first"; rm -f $$@; exit 1; }
+	cat $(HANDOFF_DIR)/$(1)/logs/spef_$$*.log
 	cp $$< $$@
 
 # The pin list must give every port of the revision's final layout once, on the same edge and
@@ -113,6 +135,7 @@ $(HANDOFF_DIR)/$(1)/%.sdc $(HANDOFF_DIR)/$(1)/work/%_model.sdc: $(HANDOFF_SDC_$(
 		STANDALONE_SDC=$(HANDOFF_DIR)/$(1)/$$*.sdc MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/$$*_model.sdc $$(HANDOFF_SDC_OPTIONS) \
 		$(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/$$*_sdc.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/$$*_sdc.log; exit 1; }
+	$(call handoff_spef_warnings,$(HANDOFF_DIR)/$(1)/logs/$$*_sdc.log,$(HANDOFF_DIR)/$(1)/$$*.sdc $(HANDOFF_DIR)/$(1)/work/$$*_model.sdc)
 
 # Each file is read by the open-source timer into the final netlist, beside the project's own
 # file, and both must leave check_setup the same items open.

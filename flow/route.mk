@@ -17,7 +17,7 @@ $(PNR_DIR)/6_cts.odb $(PNR_DIR)/6_cts.def &: $(CTS_INPUT) $(BUILD)/stamps/pnr_se
 
 $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.def &: $(PNR_DIR)/6_cts.odb $(BUILD)/stamps/pnr_route.sha
 	$(call pnr_stage,route)
-	head -n 4 $(PNR_DIR)/reports/route_timing.rpt
+	grep -A 4 '^== ' $(PNR_DIR)/reports/route_timing.rpt
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/7_route.odb $(BUILD)/stamps/pnr_finish.sha
 	$(call pnr_stage,finish)

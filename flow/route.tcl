@@ -116,7 +116,10 @@ tee -variable global_route_log [list global_route -congestion_report_file $conge
 
 estimate_parasitics -global_routing
 set timing_report $reports_dir/route_timing.rpt
-report_worst_slack -max -digits 1 > $timing_report
+set out [open $timing_report w]
+puts $out "== global routes, estimated parasitics"
+close $out
+report_worst_slack -max -digits 1 >> $timing_report
 report_tns -max -digits 1 >> $timing_report
 report_worst_slack -min -digits 1 >> $timing_report
 report_tns -min -digits 1 >> $timing_report
@@ -161,8 +164,17 @@ detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
 write_db $results_dir/7_route.odb
 write_def $results_dir/7_route.def
 
-# timing on extracted wires; written after the database, since extraction drops the router's patches
+# timing on extracted wires
+# Extraction drops the router's patches, so it runs after the database is written. Its result
+# reaches the timer only through a SPEF, and until that is read every figure is still the
+# global-route estimate.
 flow_extract $platform_dir/rcx_patterns.rules
+set route_spef $results_dir/7_route.spef
+write_spef $route_spef
+read_spef $route_spef
+set out [open $timing_report a]
+puts $out "\n== detailed routes, extracted parasitics ([file tail $route_spef])"
+close $out
 report_worst_slack -max -digits 1 >> $timing_report
 report_tns -max -digits 1 >> $timing_report
 report_worst_slack -min -digits 1 >> $timing_report
