@@ -41,7 +41,8 @@ Resets
 
 gpu_rst_n and cfg_rst_n are active low and may be asserted at any time. The block synchronizes them itself.
 Each must be held low for at least 8 cycles of its own clock while that clock runs, because the block resets
-synchronously. No order between the two is required, and either may be pulsed alone.
+synchronously. No order between the two is required, and either may be pulsed alone. When both are low at the
+same time, the unit comes out of them disabled, whatever set its registers held before.
 
 A usual start is as follows.
 

@@ -423,8 +423,9 @@ The block applies CTRL, COMBINE and CLEAR as one set in the gpu domain. A write 
 its completing edge. PENDING returns to 0 when every value written so far has been applied, and the block then
 resolves every tile that opens with those values. It applies a changed set only while no tile is open and no
 drain or clear pass runs, so each tile is resolved and drained under one applied set. With the unit idle,
-PENDING returns to 0 within about 14 cfg_clk cycles of the write. While a tile is open it stays 1 until that
-tile has closed. After a gpu reset alone PENDING is not exact, as described under Resets.
+PENDING returns to 0 within 4 to 9 cfg_clk cycles of the write, or 12 when a synchronizer resolves late. While a
+tile is open it stays 1 until that tile has closed. After a gpu reset alone PENDING is not exact, as described
+under Resets.
 
 Where requests meet
 -------------------
@@ -482,7 +483,7 @@ Resets
 
 Each reset is asserted asynchronously and released inside the block through a synchronizer. It must be held low
 for at least 8 cycles of its own clock, with that clock running. Both pins may be asserted and released alone
-or together, in any order.
+or together, in any order. They count as asserted together when both are low at the same time.
 
 .. list-table::
    :header-rows: 1
@@ -508,23 +509,29 @@ or together, in any order.
      - Everything listed above.
      - The memory contents.
 
-After gpu_rst_n alone, the register transfer applies the held set again within about 80 gpu_clk cycles. If
-ENABLE is 1 a clear pass of 128 cycles follows, and frag_ready rises when it has ended and record 0 has been
-loaded. PENDING does not report this re-application. It can read 0 before the set has been applied again,
-until a transfer loaded after the reset has been acknowledged. The applied ENABLE is 0 meanwhile, so no beat
-is accepted under a wrong set.
+After gpu_rst_n alone, the register transfer applies the held registers again. The gpu domain applies no set
+in the first 64 gpu_clk cycles after it leaves reset, so this takes 64 cycles at the 1.0 ns grade and 64 to 70
+cycles at the 0.9 ns grade, counted from the 4th or 5th edge after gpu_rst_n rises (up to 84 and 93 cycles
+when a synchronizer resolves late). If ENABLE is 1 a clear pass of 128 cycles follows, and frag_ready rises when
+it has ended and record 0 has been loaded. PENDING does not report this re-application. It can read 0 before the
+set has been applied again, until a transfer loaded after the gpu domain has left reset has been acknowledged.
+The applied ENABLE is 0 meanwhile, so no beat is accepted under a wrong set.
 
 The tile memory holds undefined data after a gpu reset until the clear pass. The applied ENABLE resets to 0, so
-every gpu reset is followed by a clear pass once a set with ENABLE = 1 arrives. If the gpu reset lands while a
-changed set is in flight, the set applied first after the reset is the one that the cfg side holds when the gpu
-domain takes its first transfer after the reset, and the clear pass writes that set's CLEAR. A changed set that
-follows with ENABLE still 1 is applied without a clear pass. The first tile after the reset therefore has the
-first set's CLEAR as its background, even when a later CLEAR is applied before that tile opens, and the later
-value is first seen in the background of the second tile.
+every gpu reset is followed by a clear pass once a set with ENABLE = 1 arrives. The set applied first after the
+reset is loaded after the gpu domain has left reset, so it holds every value written before gpu_rst_n rose, even
+when the reset cut the transfer of an older set, and the clear pass writes its CLEAR. A changed set that follows
+with ENABLE still 1 is applied without a clear pass. The first tile after the reset therefore has the first set's
+CLEAR as its background, even when a later CLEAR is applied before that tile opens, and the later value is first
+seen in the background of the second tile.
 
 After cfg_rst_n alone, the transfer carries the all-zero set, which the gpu domain applies once the open tile
 has closed, and the unit then accepts no beat until software enables it again. A set written before the reset
-that still waits for the open tile to close is not applied. After both, the unit waits with ENABLE 0.
+that still waits for the open tile to close is not applied. The cfg domain runs for 2 or 3 cfg_clk edges after
+cfg_rst_n falls, and a transfer that starts in those edges carries the registers from before the reset, which the
+gpu domain can apply before the all-zero set if it is idle. After both resets asserted together, the unit waits
+with ENABLE 0. When cfg_rst_n falls only after gpu_rst_n has risen, the two act as a gpu reset followed by a cfg
+reset, and the held registers can be applied again between them.
 
 No port accepts or offers a transfer while the logic behind it is in reset. frag_ready, rate_ready and
 store_valid are 0 from the fall of gpu_rst_n, and reg_ack and reg_rdata are 0 from the fall of cfg_rst_n, until

@@ -429,20 +429,139 @@ repeats the transfer after its reset with the values that its registers then hol
 
 The gpu side acknowledges after applying, so STATUS.PENDING reads 0 only when every written value is in force. A
 gpu reset alone is the exception. The applied set returns to its reset values while the cfg side, which does not
-see that reset, can go on reading PENDING = 0 until a transfer loaded after the reset has been acknowledged. The
-applied ENABLE is 0 meanwhile, so no beat is accepted under a wrong set. Software writes its registers, waits
-for PENDING = 0 and then starts the tiles that must use them. A CLEAR applied before tile n opens is written by
-tile n's drain, so it is first seen as the background of tile n+1, or of tile n when the same set raised ENABLE
-and ran a clear pass.
+see that reset, can go on reading PENDING = 0 until a transfer loaded after the gpu domain has left reset has been
+acknowledged. The applied ENABLE is 0 meanwhile, so no beat is accepted under a wrong set. Software writes its
+registers, waits for PENDING = 0 and then starts the tiles that must use them. A CLEAR applied before tile n opens
+is written by tile n's drain, so it is first seen as the background of tile n+1, or of tile n when the same set
+raised ENABLE and ran a clear pass.
 
-The time to PENDING = 0 follows from the crossing. A level crossing into cfg_clk is seen after 2 or 3 edges,
-and the gpu side answers a change of req within about 5 ns (synchronizer, capture, one cycle with frag_ready
-low, apply), which is less than one cfg_clk cycle. The cfg side repeats the transfer without pause, so a write
-usually finds a transfer in flight. That transfer ends after up to 3 edges to see ack rise, 1 to drop req, 1
-for the gpu answer and up to 3 to see ack fall. The next snapshot then takes 1 edge to load, 1 for the gpu
-answer, up to 3 to see ack and 1 to clear the in-flight flag. With the unit idle, PENDING therefore falls
-within about 14 cfg_clk cycles of the write. One transfer takes 6 to 8 cfg_clk cycles, so after a gpu reset alone
-the held set arrives within about 80 gpu_clk cycles.
+Resets and the transfer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While the gpu domain is in reset, its request edge detector and ack take the synchronized req at every edge. A
+transfer that the cfg side raises during a gpu reset is therefore acknowledged without being applied, and a req
+that is already high when the domain leaves reset is not taken as a new request. ack never falls and rises again
+for one request, so the cfg side cannot take a repeated ack as the answer to its next request. The first set
+applied after a gpu reset is loaded after the domain has left reset, and it holds every register value written
+before gpu_rst_n rose.
+
+For 64 gpu_clk cycles after its reset ends the gpu side applies no set. A set captured in that time waits, and it
+is dropped without an ack if req falls meanwhile. The window is needed when both resets are asserted together. The
+cfg side goes on for 2 or 3 cfg_clk edges after cfg_rst_n falls, until its core reset clears req at the 3rd or 4th
+edge, and a transfer loaded in those edges carries the registers from before the reset. The gpu domain leaves an
+8-cycle reset about 12 gpu_clk cycles after the pins fall, sees that request rise and would otherwise apply it
+with the old ENABLE = 1. When cfg_rst_n falls no later than the gpu domain leaves reset, req falls at most 40 ns
+after the gpu domain leaves reset, and the gpu side sees the fall at most 4 gpu_clk edges later. 64 cycles cover
+this for any gpu_clk period of 0.67 ns or more. At the 1.0 ns grade the window lasts 64 ns against 44 ns, and at
+the 0.9 ns grade 57.6 ns against 43.6 ns. The all-zero set that the cfg side sends after its reset equals the
+applied reset values and is acknowledged at once, so the unit waits with ENABLE = 0.
+
+.. list-table:: Resets in each phase of a transfer
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Reset
+     - Phase
+     - Outcome
+   * - gpu alone
+     - req 0, ack 0
+     - A transfer loaded during the reset is acknowledged and not applied. The next one is applied once the window
+       has passed.
+   * - gpu alone
+     - req 1, ack 0
+     - A captured set that waits for an idle point is dropped. ack rises in reset, the cfg side ends the transfer
+       and sends the registers again.
+   * - gpu alone
+     - req 1, ack 1
+     - ack stays high through the reset, and the cfg side drops req as usual.
+   * - gpu alone
+     - req 0, ack 1
+     - ack falls in reset once req is seen low.
+   * - cfg alone
+     - req 0, ack 0
+     - A transfer loaded between the fall of cfg_rst_n and the core reset carries the old registers, and the gpu
+       side can apply it at an idle point before req falls. The all-zero set follows the reset and is applied
+       once the open tile has closed.
+   * - cfg alone
+     - req 1, ack 0
+     - A captured set that waits for an idle point is dropped when req falls, with no ack.
+   * - cfg alone
+     - req 1 or 0, ack 1
+     - ack falls 3 gpu_clk edges after req, long before the cfg reset ends.
+   * - Both, gpu domain released first
+     - Any
+     - A req that is high at the release is acknowledged and not applied. A req raised in the cfg side's last
+       edges is captured and dropped in the window. The all-zero set follows and the unit waits with ENABLE = 0.
+   * - Both, cfg domain released first
+     - Any
+     - The all-zero set is acknowledged during the gpu reset. The first transfer after the gpu release carries
+       the all-zero set, or a set written since, and is applied.
+   * - cfg_rst_n falls after the gpu domain has left reset
+     - Any
+     - A gpu reset alone followed by a cfg reset alone. The held registers can be applied again between them.
+   * - Power-up
+     - Unknown
+     - Both resets together. The cfg core reset clears req, the gpu side's detector and ack follow it within 2
+       gpu_clk edges, and every control output is known 4 cycles after each release.
+
+Cross-domain latencies
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are given for both gpu_clk grades, 1.0 ns and 0.9 ns. A level that crosses into a domain is taken at
+the second synchronizer edge, or at the third when the first flop resolves late, which the figures in parentheses
+include. The gpu side's answer fits inside one cfg_clk period at both grades, so every figure counted in cfg_clk
+cycles holds for both.
+
+.. list-table:: Cross-domain latencies
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - From, to
+     - cfg_clk
+     - gpu_clk 1.0 ns
+     - gpu_clk 0.9 ns
+   * - req rise to ack, same set, or req fall to ack fall
+     -
+     - 3 (4) edges, 3.0 ns
+     - 3 (4) edges, 2.7 ns
+   * - req rise to ack, changed set, unit idle
+     -
+     - 4 (5) edges, 4.0 ns
+     - 4 (5) edges, 3.6 ns
+   * - ack change to the cfg side's next step (req drop or load)
+     - 3 (4) edges
+     -
+     -
+   * - One transfer, load to load, unit idle
+     - 6 (8) cycles
+     -
+     -
+   * - Register write to PENDING = 0, unit idle
+     - 4 to 9 (12) cycles
+     -
+     -
+   * - gpu domain leaves reset to the registers applied again
+     -
+     - 64 (84) cycles
+     - 64 to 70 (93) cycles
+   * - Window after a gpu reset
+     -
+     - 64 cycles, 64 ns
+     - 64 cycles, 57.6 ns
+   * - cfg_rst_n falls to req cleared
+     - 3 or 4 edges
+     -
+     -
+   * - cfg domain leaves reset to the all-zero set loaded
+     - 1 cycle
+     -
+     -
+
+After a gpu reset alone the registers are applied again once the window has passed and the first transfer loaded
+after the release has arrived, which takes up to one transfer and its synchronizer. Counted from the rise of
+gpu_rst_n, these figures grow by the 4 or 5 edges that the domain takes to leave reset. A set that waits for an
+open tile or a drain to end is applied when the unit is idle again, and PENDING then falls within 4 cfg_clk
+cycles.
 
 Clocks and resets
 -----------------
@@ -491,10 +610,10 @@ open. Every flop of the domain has a synchronous reset, so one such edge clears 
 three edges after the fall of the pin. The minimum length is 8 cycles of the domain's own clock, with that clock
 running, which leaves a margin of five edges for the spread of the reset tree and at least 9 edges of reset. The
 handshake needs no help from the other domain. The synchronizer flops have no reset and keep sampling while
-their domain is in reset. The gpu side's request edge detector resets to 0, so after release it takes a req that
-is already high as a new request and captures the snapshot, which has not changed since it was loaded. The cfg
-side waits for the synchronized ack to reach the level that its phase expects, so either side can restart from
-any state of the other. The effect of each reset alone is listed in the interface specification.
+their domain is in reset. In a gpu reset the request edge detector and ack take the level of the synchronized req
+(see Register transfer), and the cfg side waits for the synchronized ack to reach the level that its phase
+expects, so either side can restart from any state of the other. The effect of each reset alone is listed in the
+interface specification.
 
 With test_mode = 1, cpr_rst_sync passes the raw pin to both outputs, so scan controls the resets directly.
 
@@ -779,7 +898,7 @@ Verification
 ------------
 
 A Python reference model of this specification (model/cpr_ref.py) gives the expected tiles. A generator in
-tests/gen writes twelve fixed scenario files into tests/cases/ with those tiles, and the SystemVerilog testbench
+tests/gen writes fourteen fixed scenario files into tests/cases/ with those tiles, and the SystemVerilog testbench
 (tb/cpr_tb.sv), written from the interface specification, plays them with nothing random inside it. A failure
 therefore replays cycle for cycle. The split between the scenario writer and the player follows *VHDLで作る
 AXI Bus Function Model「Dummy_Plug」の紹介* (an introduction to Dummy_Plug, an AXI bus function model written
@@ -815,6 +934,15 @@ in VHDL), section "Dummy_Plug の設計方針" (design policy of Dummy_Plug).
      - Resets of the minimum length in each cycle of a configuration transfer.
    * - first_access
      - An access in the first cycle after each reset ends.
+   * - reset_both_sweep
+     - Both resets, 10 and 12 cycles long, in 14 phases of the transfer loop, each with the last set enabled in the
+       registers and the next tile waiting at the port.
+   * - reset_gpu_sweep
+     - 16 gpu resets from 23 to 38 cycles after a CLEAR write, each followed by a tile that must show the new
+       CLEAR.
+
+The sign-off command runs at most twelve runs of one bench, so reset_both_sweep and reset_gpu_sweep are played
+outside it, as the testbench document describes under Runs.
 
 The testbench compares every drained tile with its expected rows, and checks that store_last is 1 on beat 255
 alone, that store_valid is 0 outside a drain and that a store beat is held stable until it is taken. On the
@@ -833,20 +961,28 @@ The configuration handshake under independent resets and the pipeline from C0 to
 frag_ready, the skid, split beats, the done mask, the stall and the store marker are model-checked. The models
 settled the following rules, which are stated above. Each is given with the case that fails without it.
 
-- The snapshot register has no reset and is written only when a transfer loads it. With a reset, a cfg reset
-  asserted one gpu_clk edge after a gpu reset ended with req high cleared the snapshot less than one gpu_clk
-  period before the gpu side captured it, and a torn set that no register had held was applied.
+- The snapshot register has no reset and is written only when a transfer loads it. With an edge detector that
+  reset to 0, a cfg reset asserted one gpu_clk edge after a gpu reset ended with req high cleared the snapshot
+  less than one gpu_clk period before the gpu side captured it, and a torn set that no register had held was
+  applied. The current gpu reset rule takes no such req, and the model also passes with a cleared snapshot, so
+  the rule now keeps a margin.
 - When the synchronized req falls while a changed set waits, the gpu side drops the set and raises no ack.
   Applying it and raising ack let the cfg side take that ack as the answer to the request that it raised after
   its reset, so PENDING read 0 with the pre-reset set applied.
 - The hold of frag_ready for a waiting set is computed from the next state as well as the current one.
   Computed from the current state alone it leaves frag_ready high in the first idle cycle after a drain, and a
   backlogged fragment stream then opens a tile at that edge every time, so the set can wait for ever.
-- The synchronizer flops have no reset, and the request edge detector resets to 0. A detector that took the
-  level of req at release would miss a request that was already high, and the cfg side would wait for its ack
-  for ever.
-- After a gpu reset alone PENDING can read 0 before the set is applied again. The cfg side does not see the
-  reset, and the case is harmless because the applied ENABLE is 0 until the set arrives.
+- In a gpu reset the request edge detector and ack both take the synchronized req. With both reset to 0, a gpu
+  reset that fell after ack rose and before the cfg side dropped req gave a second ack for the same request, and
+  the cfg side took it as the answer to its next request, so PENDING read 0 with that set dropped. A detector
+  that took the level of req while ack went to 0 would leave the cfg side waiting for its ack for ever.
+- No set is applied in the 64 gpu_clk cycles after a gpu reset. Without the window, a transfer that the cfg side
+  loads between the fall of cfg_rst_n and its core reset, with both resets asserted together, is applied with
+  the old ENABLE = 1 after the gpu domain has left reset. The model also fails with a window one cfg_clk edge or
+  one gpu_clk edge shorter than the bound above.
+- After a gpu reset alone PENDING can read 0 before the set is applied again, also from transfers that the gpu
+  side acknowledges in reset. The cfg side does not see the reset, and the case is harmless because the applied
+  ENABLE is 0 until the set arrives.
 - An accepted beat enters the C0 register directly when the skid is empty and C0 loads. A beat that always
   passed through the skid would take one more cycle, and a four-piece beat would miss the ten-cycle bound.
 - The stall, the hold of k-1 cycles and the store interlock keep the skid from overflowing. The model leaves

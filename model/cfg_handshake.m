@@ -4,6 +4,9 @@ const
   RATIO: 4;            -- gpu edges in every cfg period, at least
   GPU_RESET_LEN: 2;    -- gpu edges in reset, at least
   CFG_RESET_LEN: 2;    -- cfg edges in reset, at least
+  FOLLOW: 1;           -- 1: in gpu reset the edge detector and ack follow the synchronized req
+  SETTLE_CFG: 4;       -- no set applied after the gpu reset before this many cfg edges
+  SETTLE_GPU: 3;       -- and this many gpu edges after the last of them
 
 type
   rx_state: enum { RX_IDLE, RX_WAIT, RX_ACK };
@@ -14,6 +17,7 @@ type
     value: boolean;
   end;
   sync: record
+    meta: boolean;
     output: boolean;
     changed: boolean;
   end;
@@ -25,6 +29,8 @@ var
   req: boolean;
   dirty: boolean;
   in_flight: boolean;
+  cfg_pin: boolean;
+  cfg_pin_edges: 0..3;
   cfg_reset: boolean;
   cfg_reset_count: 0..CFG_RESET_LEN;
   ack_sync: sync;
@@ -40,6 +46,8 @@ var
   frag_ready: boolean;
   gpu_reset: boolean;
   gpu_reset_count: 0..GPU_RESET_LEN;
+  settle_cfg: 0..SETTLE_CFG;
+  settle_gpu: 0..SETTLE_GPU;
 
   -- fragment source
   offer: beat_kind;
@@ -47,14 +55,29 @@ var
   -- checking state
   held: array [boolean] of array [boolean] of boolean;
   snapshot_changed: boolean;
+  snapshot_stale: boolean;
+  captured_stale: boolean;
+  both: boolean;
   gpu_edges: 0..RATIO;
   reset_since_apply: boolean;
-  loaded_since_reset: boolean;
+  rise_live: boolean;
+  ack_since_load: boolean;
   quiet: boolean;
 
 function ack(): boolean;
 begin
   return rx = RX_ACK;
+end;
+
+procedure set_rx(next: rx_state);
+begin
+  if (next = RX_ACK) != (rx = RX_ACK) then
+    ack_sync.changed := true;
+    if next = RX_ACK then
+      ack_since_load := true;
+    endif;
+  endif;
+  rx := next;
 end;
 
 procedure drive_req(level: boolean);
@@ -65,11 +88,12 @@ begin
   endif;
 end;
 
--- a level that changed since the last receiving edge is taken at this edge or the next
+-- two flops: a level that changed since the last edge reaches the output after two or three edges
 procedure sample(var s: sync; level: boolean; late: boolean);
 begin
+  s.output := s.meta;
   if !(s.changed & late) then
-    s.output := level;
+    s.meta := level;
   endif;
   s.changed := false;
 end;
@@ -99,22 +123,57 @@ end;
 
 procedure reset_gpu();
 begin
-  req_last := false;
-  rx := RX_IDLE;
+  if FOLLOW = 1 then
+    req_last := req_sync.output;
+    if req_sync.output then
+      set_rx(RX_ACK);
+    else
+      set_rx(RX_IDLE);
+    endif;
+  else
+    req_last := false;
+    set_rx(RX_IDLE);
+  endif;
   undefine captured;
+  captured_stale := false;
   applied.enable := false;
   applied.value := false;
   tile := T_CLOSED;
   clearing := false;
   frag_ready := false;
+  settle_cfg := 0;
+  settle_gpu := 0;
   reset_since_apply := true;
-  loaded_since_reset := false;
+  rise_live := false;
+  if cfg_pin | cfg_reset then
+    both := true;
+  endif;
 end;
 
--- cfg clock edge
+-- work of every cfg edge after the domain's own
+procedure cfg_edge_end(late: boolean);
+begin
+  sample(ack_sync, ack(), late);
+  if !gpu_reset & settle_cfg < SETTLE_CFG then
+    settle_cfg := settle_cfg + 1;
+  endif;
+  gpu_edges := 0;
+end;
+
+-- work of every gpu edge after the domain's own
+procedure gpu_edge_end(late: boolean);
+begin
+  sample(req_sync, req, late);
+  snapshot_changed := false;
+  if gpu_edges < RATIO then
+    gpu_edges := gpu_edges + 1;
+  endif;
+end;
+
+-- cfg clock edge, also the edges between the fall of the pin and the core reset
 ruleset write_enable: boolean; write_value: boolean; write: 0..2; late: boolean do
 rule "cfg edge"
-  !cfg_reset & gpu_edges = RATIO & !(quiet & write != 0)
+  !cfg_reset & gpu_edges = RATIO & !(quiet & write != 0) & !(cfg_pin & cfg_pin_edges = 3)
 ==>
 var
   acked: boolean;
@@ -133,14 +192,17 @@ begin
   -- transfer
   if !req & !acked then
     load_snapshot(regs);
+    snapshot_stale := cfg_pin;
     drive_req(true);
     in_flight := dirty;
     dirty := false;
-    loaded_since_reset := true;
+    ack_since_load := false;
+    rise_live := false;
   elsif req & acked then
+    assert ack_since_load "ack taken for an earlier request";
     drive_req(false);
     in_flight := false;
-    if loaded_since_reset then
+    if rise_live then
       reset_since_apply := false;
     endif;
   endif;
@@ -150,25 +212,38 @@ begin
   endif;
   regs := next;
   note_held();
+  if cfg_pin then
+    cfg_pin_edges := cfg_pin_edges + 1;
+  endif;
 
-  sample(ack_sync, ack(), late);
+  cfg_edge_end(late);
   if !acked & ack_sync.output then
     assert requested "ack rises with no request";
   endif;
-  gpu_edges := 0;
 end;
 endruleset;
 
+-- the core reset follows the pin after two or three edges
+rule "cfg pin falls"
+  !cfg_pin & !cfg_reset & !quiet
+==>
+begin
+  cfg_pin := true;
+  cfg_pin_edges := 0;
+  snapshot_stale := true;
+  both := gpu_reset;
+end;
+
 ruleset late: boolean do
 rule "cfg reset asserted"
-  !cfg_reset & gpu_edges = RATIO & !quiet
+  cfg_pin & cfg_pin_edges >= 2 & gpu_edges = RATIO
 ==>
 begin
   reset_cfg();
+  cfg_pin := false;
   cfg_reset := true;
   cfg_reset_count := 0;
-  sample(ack_sync, ack(), late);
-  gpu_edges := 0;
+  cfg_edge_end(late);
 end;
 endruleset;
 
@@ -184,8 +259,7 @@ begin
   if release then
     cfg_reset := false;
   endif;
-  sample(ack_sync, ack(), late);
-  gpu_edges := 0;
+  cfg_edge_end(late);
 end;
 endruleset;
 
@@ -201,6 +275,7 @@ var
   accept: boolean;
   idle: boolean;
   started: boolean;
+  settled: boolean;
   next_rx: rx_state;
 begin
   seen := req_sync.output;
@@ -208,6 +283,7 @@ begin
   fall := !seen & req_last;
   accept := frag_ready & offer != B_NONE;
   idle := tile = T_CLOSED & !clearing;
+  settled := settle_cfg = SETTLE_CFG & settle_gpu = SETTLE_GPU;
   next_rx := rx;
   started := false;
 
@@ -217,7 +293,9 @@ begin
     assert !fall "req falls with nothing captured";
     if rise then
       assert !snapshot_changed "snapshot captured while it changes";
+      rise_live := true;
       captured := snapshot;
+      captured_stale := snapshot_stale;
       if captured.enable = applied.enable & captured.value = applied.value then
         next_rx := RX_ACK;
         undefine captured;
@@ -230,9 +308,10 @@ begin
     if fall then
       next_rx := RX_IDLE;
       undefine captured;
-    elsif idle & !frag_ready then
+    elsif idle & !frag_ready & settled then
       assert !accept "set applied in an accepting cycle";
       assert held[captured.enable][captured.value] "applied set never held by the registers";
+      assert !(captured_stale & both) "set from before a reset of both applied after it";
       if captured.enable & !applied.enable then
         clearing := true;
         started := true;
@@ -269,19 +348,15 @@ begin
     offer := source;
   endif;
 
-  if (next_rx = RX_ACK) != ack() then
-    ack_sync.changed := true;
-  endif;
-  rx := next_rx;
+  set_rx(next_rx);
   req_last := seen;
   frag_ready := applied.enable & !clearing & tile != T_DRAIN
                 & !(rx = RX_WAIT & tile = T_CLOSED);
-
-  sample(req_sync, req, late);
-  snapshot_changed := false;
-  if gpu_edges < RATIO then
-    gpu_edges := gpu_edges + 1;
+  if settle_cfg = SETTLE_CFG & settle_gpu < SETTLE_GPU then
+    settle_gpu := settle_gpu + 1;
   endif;
+
+  gpu_edge_end(late);
 end;
 endruleset;
 
@@ -290,17 +365,10 @@ rule "gpu reset asserted"
   !gpu_reset & !quiet
 ==>
 begin
-  if ack() then
-    ack_sync.changed := true;
-  endif;
   reset_gpu();
   gpu_reset := true;
   gpu_reset_count := 0;
-  sample(req_sync, req, late);
-  snapshot_changed := false;
-  if gpu_edges < RATIO then
-    gpu_edges := gpu_edges + 1;
-  endif;
+  gpu_edge_end(late);
 end;
 endruleset;
 
@@ -319,11 +387,7 @@ begin
   if offer = B_NONE then
     offer := source;
   endif;
-  sample(req_sync, req, late);
-  snapshot_changed := false;
-  if gpu_edges < RATIO then
-    gpu_edges := gpu_edges + 1;
-  endif;
+  gpu_edge_end(late);
 end;
 endruleset;
 
@@ -348,17 +412,27 @@ begin
   req := false;
   dirty := true;
   in_flight := false;
+  cfg_pin := false;
+  cfg_pin_edges := 0;
   cfg_reset := false;
   cfg_reset_count := 0;
+  ack_sync.meta := false;
   ack_sync.output := false;
   ack_sync.changed := false;
+  req_sync.meta := false;
   req_sync.output := false;
   req_sync.changed := false;
+  rx := RX_IDLE;
+  both := false;
   reset_gpu();
+  settle_cfg := SETTLE_CFG;
+  settle_gpu := SETTLE_GPU;
   gpu_reset := false;
   gpu_reset_count := 0;
   offer := B_NONE;
   snapshot_changed := false;
+  snapshot_stale := false;
+  ack_since_load := false;
   gpu_edges := RATIO;
   quiet := false;
 end;
@@ -366,7 +440,7 @@ end;
 invariant "applied set was held by the registers"
   held[applied.enable][applied.value];
 
-invariant "pending clear means applied, unless the gpu was reset since the last transfer"
+invariant "pending clear means applied, unless the gpu was reset since the last transfer it saw"
   (dirty | in_flight | reset_since_apply | cfg_reset)
   | (applied.enable = regs.enable & applied.value = regs.value);
 
@@ -376,6 +450,3 @@ invariant "open tile is enabled"
 invariant "captured set only while waiting"
   (rx = RX_WAIT) = !isundefined(captured.enable);
 
-liveness "transfer completes and tile closes once writes and resets stop"
-  quiet & !cfg_reset & !gpu_reset & !dirty & !in_flight & tile = T_CLOSED & !clearing
-  & applied.enable = regs.enable & applied.value = regs.value;

@@ -16,7 +16,7 @@ for tool in rumur cc timeout; do
 done
 
 status=0
-for model in cfg_handshake pipeline; do
+for model in cfg_handshake cfg_progress pipeline; do
   log=$work/$model.log
   if ! rumur --threads "$threads" "$root/model/$model.m" -o "$work/$model.c" >"$log" 2>&1 \
      || ! cc -O2 -mcx16 -o "$work/$model" "$work/$model.c" -lpthread >>"$log" 2>&1; then

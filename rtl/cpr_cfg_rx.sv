@@ -26,6 +26,8 @@ module cpr_cfg_rx (
   logic [36:0] applied_q;
   logic        same;
   logic        apply;
+  logic [5:0]  settle_q;
+  logic        settled;
 
   cpr_sync u_req_sync (
     .clk (clk),
@@ -41,19 +43,26 @@ module cpr_cfg_rx (
 
   // A request that falls while its set waits comes from a cfg reset. The set
   // is dropped without an ack, because the cfg side sends its own set again.
-  assign apply = waiting_q & idle & ~frag_ready & ~fall;
+  // No set is applied in the 64 cycles after a gpu reset. With both resets
+  // together, a request that the cfg side raised in its last edges before its
+  // own reset falls in that time and is dropped.
+  assign settled = settle_q == 6'd0;
+  assign apply = waiting_q & idle & ~frag_ready & ~fall & settled;
   assign waiting_next = rise ? ~same : waiting_q & ~apply & ~fall;
   assign clear_start = apply & captured_q[0] & ~applied_q[0];
 
   // frag_ready low in the first idle cycle and in the cycle after the apply
   assign hold = (waiting_q & idle) | (waiting_next & idle_next);
 
+  // In reset the edge detector and ack follow the synchronized request, so a
+  // request that is already high at release is acknowledged and not applied.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_last_q <= 1'b0;
+      req_last_q <= req_seen;
       waiting_q <= 1'b0;
-      ack_q <= 1'b0;
+      ack_q <= req_seen;
       applied_q <= 37'h0;
+      settle_q <= 6'd63;
     end else begin
       req_last_q <= req_seen;
       waiting_q <= waiting_next;
@@ -61,6 +70,9 @@ module cpr_cfg_rx (
         applied_q <= captured_q;
       end
       ack_q <= req_seen & (ack_q | (rise & same) | apply);
+      if (!settled) begin
+        settle_q <= settle_q - 6'd1;
+      end
     end
   end
 

@@ -1140,8 +1140,76 @@ def first_access():
     return sc
 
 
+def reset_both_sweep():
+    sc = Scenario("reset_both_sweep", 1313)
+    rng = sc.rng
+    codes = [0x0, 0x1, 0x4, 0x5, 0x6, 0x9]
+    modes = [ref.MODE_SUM, ref.MODE_MAX, ref.MODE_MIN, ref.MODE_REPLACE, ref.MODE_KEEP]
+    sc.begin(ctrl=3, combine=ref.MODE_KEEP, clear=0x0D000000)
+    sc.tile(check_tile(rng), random_record(rng, codes), note="before the resets")
+
+    # both resets in each phase of the transfer loop, with the last set enabled and held in the
+    # registers. The check tile waits at the port through the reset and must open under the set
+    # written afterwards, with that set's CLEAR as its background.
+    for k in range(14):
+        length = 12 if k % 2 == 0 else 10
+        info = sc.tile(small_tile(rng, 2 * (30 + 2 * k), separate_store=False), random_record(rng, codes),
+                       keep=False, note=f"both resets of {length} cycles after beat {12 + k}, dropped")
+        trigger = sc.beat_at(info, 12 + k)
+        sc.reset(trigger, "both", length)
+        sc.drop_after_beats(info, 12 + k)
+        sc.gpu_reset_model()
+        sc.idle(trigger, length + 6)
+        sc.read("now", ref.ADDR_CTRL, 0)
+        sc.write("now", ref.ADDR_COMBINE, modes[k % len(modes)])
+        sc.write("now", ref.ADDR_CLEAR, 0x0D000000 | (k + 1) << 16 | (k + 1))
+        sc.write("now", ref.ADDR_CTRL, 3 if k % 3 else 1)
+        sc.poll()
+        sc.apply()
+        sc.cycles += 600
+        sc.tile(check_tile(rng), random_record(rng, codes), note="offered through the reset, opens under the new set")
+    return sc
+
+
+def reset_gpu_sweep():
+    sc = Scenario("reset_gpu_sweep", 1414)
+    rng = sc.rng
+    codes = [0x1, 0x4, 0x5, 0x9, 0x6]
+    sc.begin(ctrl=3, combine=ref.MODE_KEEP, clear=0x0E000000)
+    beats = check_tile(rng)
+    sc.tile(beats, random_record(rng, codes), note="before the resets")
+    last_store = START + len(beats)
+
+    # a gpu reset shortly after CLEAR is written, so that it cuts the transfer of the set before
+    # that write, in each of its phases. The first set applied after the reset is loaded after it,
+    # so the clear pass writes the new CLEAR and the check tile shows it as its background.
+    # A write completes 15 to 25 ns after it is issued, which at both gpu_clk grades is before
+    # the gpu domain leaves reset, so the set that it holds is the one expected.
+    period = 650
+    base = 1200
+    for k in range(16):
+        reset_at = base + k * period + 23 * k % 60
+        offset = 23 + k
+        clear = 0x0E000000 | (k + 1) << 8
+        sc.comment(f"gpu reset {offset} cycles after the write of CLEAR {clear:08x}")
+        sc.write(f"at:{reset_at - offset}", ref.ADDR_CLEAR, clear)
+        sc.reset(f"at:{reset_at}", "gpu")
+        sc.read(f"at:{reset_at + 100}", ref.ADDR_CLEAR)
+        sc.poll()
+        sc.gpu_reset_model()
+        sc.apply()
+        beats = check_tile(rng)
+        beats[0].gap = reset_at + 200 - last_store
+        sc.tile(beats, random_record(rng, codes), note=f"background {clear:08x}")
+        last_store = reset_at + 250 + len(beats)
+
+    sc.cycles = base + 16 * period + 400
+    return sc
+
+
 SCENARIOS = [workload, rates, conflicts, overdraw, rate_ring, backpressure, config,
-             reset_gpu, reset_cfg, reset_both, reset_transfer, first_access]
+             reset_gpu, reset_cfg, reset_both, reset_transfer, first_access,
+             reset_both_sweep, reset_gpu_sweep]
 
 
 def main():
