@@ -19,38 +19,16 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "gpu_clk",
-      "period_ns": 0.9,
-      "target_ns": 0.9
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
+    {"port": "gpu_clk", "period_ns": 0.9, "target_ns": 0.9},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
-  "reset": {
-    "port": "gpu_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
+  "reset": {"port": "gpu_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "cpr_tb",
-    "files": [
-      "tb/cpr_tb.sv"
-    ],
+    "files": ["tb/cpr_tb.sv"],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -70,20 +48,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_ref.py",
-  "macros": [
-    "fakeregfile_128x64",
-    "fakeram7_256x32"
-  ],
+  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {
-    "config": "flow/stages.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
+  "flow": {"config": "flow/stages.mk", "sdc": ["constraints/func.sdc"]},
   "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "lineage": {"kind": "own", "documents": []}
 }
