@@ -88,3 +88,11 @@ reason = "revision B is a hold and transition ECO on revision A's routed databas
 figure = "eco_touched_pct"
 value = "100 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
 max = 3
+
+# the reset sweeps would pass the design description's twelve runs, so they stand as a second
+# bench, which the mutant and coverage checks run; the release steps run them in the simulator
+[[extra_bench]]
+top = "cpr_tb"
+files = ["tb/cpr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_both_sweep", "+test=reset_gpu_sweep"]
