@@ -60,6 +60,9 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth/$(TOP).v tools/eqcheck.yaml
 # sources are taken from git into build/equiv_release/rtl, never into the checkout, and the job is
 # the one above.
 EQUIV_RELEASE ?= ea6b84f
+# files taken as they stand on both sides: the register transfer's reset fix changes what it does,
+# and is covered by its scenarios and the protocol model instead
+EQUIV_RELEASE_CURRENT ?= rtl/cpr_cfg_rx.sv
 EQUIV_RELEASE_DIR = build/equiv_release
 
 .PHONY: equiv-release
@@ -68,7 +71,11 @@ equiv-release: build/synth/$(TOP).v tools/eqcheck.yaml
 	mkdir -p $(EQUIV_RELEASE_DIR)/in $(EQUIV_RELEASE_DIR)/rtl
 	git show $(EQUIV_RELEASE):design.json > $(EQUIV_RELEASE_DIR)/design.json
 	for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV_RELEASE_DIR)/design.json); do \
-		git show $(EQUIV_RELEASE):$$file > $(EQUIV_RELEASE_DIR)/rtl/$$(basename $$file) || exit 1; \
+		if echo " $(EQUIV_RELEASE_CURRENT) " | grep -q " $$file "; then \
+			cp $$file $(EQUIV_RELEASE_DIR)/rtl/$$(basename $$file) || exit 1; \
+		else \
+			git show $(EQUIV_RELEASE):$$file > $(EQUIV_RELEASE_DIR)/rtl/$$(basename $$file) || exit 1; \
+		fi; \
 	done
 	cd $(EQUIV_RELEASE_DIR) && $(SYNTH) ref --top $(TOP) -G SLOTS=$(SLOTS) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
 		--remove-port scan_out --findings in/ref.findings -o in/ref.v \
