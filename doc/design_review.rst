@@ -291,3 +291,66 @@ pin plan").
      - minor
      - The plan states 80% with that reason.
      - Idrija-CPR specification, section "Floorplan"
+
+.. list-table:: Fast grade cases (release 1.2)
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The store, rate and register pin spans follow the memories, so a fast layout with moved memories
+       would move 720 pins and stop being a drop-in.
+     - serious
+     - The fast grade keeps release 1.1's memory positions and orientations, which the floorplan computes
+       from the fixed outline alone, and its floorplan check compares every pin with doc/pins.csv.
+     - runs F1 and F2 (the 18 memories' DEF lines equal run C5's); floorplan check of the fast grade;
+       the release run's pin list comparison of all three
+   * - 30
+     - A change of the ready group's RTL reopens revisions A and B, and constraints with parameterized
+       hold and transition lines would break revision B's patch.
+     - serious
+     - Only the period and the interfaces' shares of it are parameters; the hold and transition lines stay
+       literal, and the patch is rebuilt on the new lines. The ready group's change is proved equal to
+       release 1.1's RTL; revisions A and B are rebuilt from the shared RTL and signed off again, and
+       release 1.1 stays buildable from commit ea6b84f.
+     - make equiv-release; make revb in the release run; sign-off of revisions A and B in the release run
+   * - 31
+     - The fixed outline leaves about 300 um2 of cells under revision A's 47% cap, less than a table of
+       every entry's combined rate would take.
+     - serious
+     - The ready group's change keeps the one-hot lookup and replaces the adders with thermometer bits
+       and boundary terms, 43.7 um2 smaller, with no register added. The register transfer's reset fix
+       adds six registers and 12.6 um2. The fast grade may start at up to 48%.
+     - synthesis reports of the ready group's change; floorplan start utilization of revision A and of
+       the fast grade (run F2: 46.30%) in the release run
+   * - 32
+     - Two port groups' margins at 0.9 ns were ideal-clock placement estimates, and store_ready feeds clock
+       gates whose clocks arrive early.
+     - serious
+     - Release 1.1's routed layout was timed with the fast constraints before any change, listing every
+       missing endpoint group, and the list was taken again after the first fast clock tree.
+     - run F0 (280 endpoints in 10 groups, store interface met); runs F1 and F2 (groups at placement,
+       after the tree and at global route)
+   * - 33
+     - The grid check would count the memories at their 1.0 GHz power.
+     - minor
+     - The fast grade's limits count 1.67 mW per bank and 1.11 mW per rate memory.
+     - the sign-off command's ir check of the fast grade in the release run
+   * - 34
+     - A cross-domain latency was stated in gpu_clk cycles, which change with the period.
+     - minor
+     - The specification states each cross-domain latency in cfg_clk cycles, or for each grade.
+     - Idrija-CPR specification, section "Register transfer"
+   * - 35
+     - The bench fails reset_both at 0.9 ns on release 1.1's RTL.
+     - serious
+     - The cause is a fault of the register transfer at any clock ratio: after both resets the gpu side
+       took a request that the cfg side still held. A gpu reset alone could also acknowledge a request
+       twice. Both are fixed in the shared RTL, with two new scenarios that fail on release 1.1's RTL at
+       1.0 and 0.9 ns.
+     - run X1; reset_both_sweep and reset_gpu_sweep (mutant and coverage benches, and own steps in the
+       simulator at both periods); the protocol model
