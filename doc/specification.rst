@@ -617,6 +617,53 @@ interface specification.
 
 With test_mode = 1, cpr_rst_sync passes the raw pin to both outputs, so scan controls the resets directly.
 
+Fast grade
+----------
+
+The fast grade (level idrija_cpr_fast) runs gpu_clk at 0.90 ns (1.11 GHz) at the same slow corner. It is a
+second product of the same RTL, testbench and scripts, built with ``make GRADE=fast`` in build/fast, and a
+drop-in for revision A: the same outline, memory positions, pins and pin list, ports, modes and scan chains,
+and the same port behaviour cycle for cycle within each clock domain. It is a new tapeout after the second
+stepping, so it is held from the start to revision B's hold uncertainty (10 ps) and data transition
+(100 ps). cfg_clk and shift mode stay at 10 ns.
+
+.. list-table:: Grades
+   :header-rows: 1
+
+   * - Item
+     - Revisions A and B
+     - Fast grade
+   * - gpu_clk period, setup uncertainty
+     - 1000 ps, 30 ps
+     - 900 ps, 30 ps
+   * - Hold uncertainty, data transition
+     - 5 ps and 150 ps (A), 10 ps and 100 ps (B)
+     - 10 ps, 100 ps
+   * - Fragment inputs, frag_ready and rate_ready (35%)
+     - 350 ps
+     - 315 ps
+   * - Rate fill inputs (50%)
+     - 500 ps
+     - 450 ps
+   * - Tile store inputs and outputs (45%)
+     - 450 ps
+     - 405 ps
+   * - Register port, shift ports
+     - 4 ns
+     - 4 ns
+   * - Memory power for the grid
+     - 1.5 mW per bank, 1.0 mW per rate memory
+     - 1.67 mW and 1.11 mW
+   * - Start utilization window
+     - 45% to 47%
+     - 45% to 48%
+
+The constraints are the same files for every grade. They read the gpu_clk period from GPU_PERIOD (1000 ps
+unless set) and give each interface its share of it, and the fast grade takes revision B's patched copies
+of them at 900 ps. The ready group reaches 0.9 ns through its decode: each axis of the combined rate leaves
+the record lookup as two thermometer bits, the 4:1 aspect rule follows the selection, and the slot-cycle
+count is a set of boundary terms in place of an add and compare (runs F0 to F2).
+
 Modes and scan
 --------------
 
