@@ -56,9 +56,7 @@ CTS_INPUT := $(PNR_DIR)/5_stitch.odb
 include flow/route.mk
 include flow/eco.mk
 include flow/checks.mk
-ifeq ($(GRADE),base)
 include flow/handoff.mk
-endif
 
 .PHONY: help
 help:
@@ -73,7 +71,7 @@ help:
 	@echo "make final       clock tree, routing, repair, fill and GDS"
 	@echo "make revb        revision B: the constraint patch and the ECO on revision A's final database, to GDS"
 	@echo "make signoff     everything to GDS, then the sign-off command and the own checks"
-	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics and constraints of both revisions"
+	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics and constraints of both revisions, or of the fast grade"
 	@echo "GRADE=fast       any flow target for the fast grade (gpu_clk 0.9 ns) in build/fast; make GRADE=fast final"
 
 # reference model and scenarios
@@ -105,7 +103,10 @@ signoff: final
 # views for the GPU top level, after the sign-off of each revision
 handoff: handoff-reva handoff-revb
 else
-# CI, the release's sign-off steps and the hand-off cover revisions A and B only
-ci signoff handoff:
-	@echo "make $@ is for the base grade; the fast grade is signed off with $(SIGNOFF_CONFIG)"; exit 1
+# CI and the release's sign-off steps cover both grades from the base grade
+ci signoff:
+	@echo "make $@ runs from the base grade, and covers the fast grade too"; exit 1
+
+# views of the fast grade, after its sign-off and revision A's hand-off
+handoff: handoff-fast
 endif

@@ -1,4 +1,4 @@
-# hand-off views of both revisions
+# hand-off views of revisions A and B, or of the fast grade
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -23,10 +23,25 @@ HANDOFF_EXTERNAL_revb := $(addprefix $(HANDOFF_LAYOUT_revb).,odb v gds) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_revb)/$(mode).sdc)
 HANDOFF_SOURCE_revb := the ECO and its sign-off
 
+# The fast grade is a layout of its own in build/fast, which the sign-off extracts under its
+# level's name.
+HANDOFF_NAME_fast := the fast grade
+HANDOFF_LAYOUT_fast := $(PNR_DIR)/final
+HANDOFF_SPEF_fast := build/signoff/$(TOP)_fast/parasitics
+HANDOFF_SDC_fast := $(SDC_DIR)
+HANDOFF_EXTERNAL_fast := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_fast)/$(corner).spef)
+HANDOFF_SOURCE_fast := signoff run $(SIGNOFF_CONFIG)
+
+ifeq ($(GRADE),base)
+HANDOFF_REVISIONS := reva revb
+else
+HANDOFF_REVISIONS := fast
+endif
+
 HANDOFF_ENV = NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
-# The floorplan writes the pin list, and both revisions deliver it, since revision B keeps
-# revision A's pins.
+# The floorplan writes the pin list, and every hand-off delivers it, since revision B and the
+# fast grade keep revision A's pins.
 HANDOFF_PINS := $(PNR_DIR)/pins.csv
 
 # parasitics
@@ -110,17 +125,19 @@ $(call handoff_spef,$(1)): $(HANDOFF_DIR)/$(1)/$(TOP)_%.spef: $(HANDOFF_SPEF_$(1
 	cp $$< $$@
 
 # The pin list must give every port of the revision's final layout once, on the same edge and
-# layer and within 1 nm of its centre.
+# layer and within 1 nm of its centre, and be the committed doc/pins.csv.
 $(HANDOFF_DIR)/$(1)/pins.csv: $(HANDOFF_PINS) $(call handoff_spef,$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/reports/pins.rpt: $(HANDOFF_DIR)/$(1)/pins.csv $(HANDOFF_LAYOUT_$(1)).odb $(BUILD)/stamps/handoff_pins.sha
+$(HANDOFF_DIR)/$(1)/reports/pins.rpt: $(HANDOFF_DIR)/$(1)/pins.csv doc/pins.csv $(HANDOFF_LAYOUT_$(1)).odb $(BUILD)/stamps/handoff_pins.sha
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/logs
 	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb PINS=$$< \
 		$(PNR) -exit flow/handoff_check_pins.tcl > $(HANDOFF_DIR)/$(1)/logs/pins.log 2>&1 \
 		|| { grep -E '^FAIL|^Error|ERROR' $(HANDOFF_DIR)/$(1)/logs/pins.log; exit 1; }
-	grep -E '^(pins of|pins.csv)' $(HANDOFF_DIR)/$(1)/logs/pins.log > $$@
+	cmp doc/pins.csv $$< || { echo "$$< differs from doc/pins.csv: FAIL"; exit 1; }
+	{ grep -E '^(pins of|pins.csv)' $(HANDOFF_DIR)/$(1)/logs/pins.log; \
+	  echo "pins.csv: the same as doc/pins.csv: ok"; } > $$@
 
 # standalone constraints
 # Each mode's file is resolved on the layout with the parasitics of every corner, and comes
@@ -186,12 +203,28 @@ $(HANDOFF_DIR)/$(1)/reports/views.rpt: $(call handoff_views,$(1)) $(HANDOFF_DIR)
 	mv $$@.new $$@
 endef
 
-$(foreach revision,reva revb,$(eval $(call handoff_revision,$(revision))) \
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))) \
 	$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(revision),$(mode)))))
 
+ifeq ($(GRADE),base)
 # both revisions in the same outline and pins
 $(HANDOFF_DIR)/revb/reports/abstract_diff.rpt: $(HANDOFF_DIR)/reva/$(TOP).lef $(HANDOFF_DIR)/revb/$(TOP).lef
 	diff <(tail -n +2 $(HANDOFF_DIR)/reva/$(TOP).lef) <(tail -n +2 $(HANDOFF_DIR)/revb/$(TOP).lef) > $@ \
 		|| { echo "the abstracts of revisions A and B differ, see $@.failed"; mv $@ $@.failed; exit 1; }
 	echo "the abstracts of revisions A and B are the same" >> $@
 handoff-revb: $(HANDOFF_DIR)/revb/reports/abstract_diff.rpt
+else
+# The fast grade is a drop-in for revision A, so its outline and every pin of its abstract,
+# with direction, layer and shapes, must be those of revision A's hand-off.
+HANDOFF_REFERENCE_ABSTRACT ?= build/handoff/reva/$(TOP).lef
+abstract_pins = awk '/^  SIZE /; /^  PIN /,/^  END /' $(1)
+
+$(HANDOFF_REFERENCE_ABSTRACT):
+	@echo "revision A's abstract $@ is missing: make handoff writes it first"; exit 1
+
+$(HANDOFF_DIR)/fast/reports/abstract_pins.rpt: $(HANDOFF_REFERENCE_ABSTRACT) $(HANDOFF_DIR)/fast/$(TOP).lef
+	diff <($(call abstract_pins,$<)) <($(call abstract_pins,$(HANDOFF_DIR)/fast/$(TOP).lef)) > $@ \
+		|| { echo "the pins of the fast grade's abstract differ from $<, see $@.failed"; mv $@ $@.failed; exit 1; }
+	echo "the fast grade's abstract has the outline and the $$(grep -c '^  PIN ' $<) pins of $<" >> $@
+handoff-fast: $(HANDOFF_DIR)/fast/reports/abstract_pins.rpt
+endif

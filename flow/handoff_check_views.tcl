@@ -125,7 +125,8 @@ link_design handoff_top
 
 # the block's own boundary: inputs driven by BUFx2, 4 fF loads and an ideal clock edge at the
 # clock pins, as the mean register arrival is measured
-set periods [dict get {func {gpu_clk 1000 cfg_clk 10000} shift {gpu_clk 10000 cfg_clk 10000}} $mode]
+set gpu_period [flow_setting GPU_PERIOD 1000]
+set periods [dict get [list func [list gpu_clk $gpu_period cfg_clk 10000] shift {gpu_clk 10000 cfg_clk 10000}] $mode]
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
 }

@@ -47,6 +47,7 @@ floorplan_check() {
 }
 
 step "sign-off lock, design, bench, mutants, coverage" signoff_verdict build/ci/bench.log signoff/idrija_cpr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j "$threads"
+step "sign-off lock, design, bench, fast grade" signoff_verdict build/ci/bench_fast.log signoff/idrija_cpr_fast.toml --only lock,design,bench --out build/signoff/ci_bench_fast -j "$threads"
 step "flow to global placement and scan stitching" make stitch THREADS="$threads"
 step "floorplan and scan check" floorplan_check
 step "equivalence of the placed netlist" make equiv EQUIV_NETLIST=build/pnr/5_stitch.v

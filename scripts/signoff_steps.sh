@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the whole sign-off of both revisions: the command and the project's own checks on revision A,
-# the ECO to revision B and the same on it, then the hand-off views
+# the ECO to revision B and the same on it, their hand-off views, then the fast grade likewise
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,6 +12,7 @@ if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 pnr=build/pnr
+fast=build/fast/pnr
 passed=0
 failed=0
 failures=()
@@ -39,14 +40,28 @@ signoff_verdict() {
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' "$log"
 }
 
+# a layout's folder, then the folder of its scan netlist and its grade if not revision A's
 floorplan_check() {
-  PLACED_DEF=$1/final.def SCAN_DEF=$pnr/2_scan.def RESULTS_DIR=$1 \
+  GRADE=${3:-base} PLACED_DEF=$1/final.def SCAN_DEF=${2:-$pnr}/2_scan.def RESULTS_DIR=$1 \
     openroad -no_init -exit scripts/check_floorplan.tcl
 }
 
 design_checks() {
-  LAYOUT_DEF=$1/final.def SCAN_DEF=$pnr/2_scan.def RESULTS_DIR=$1 \
+  GRADE=${3:-base} LAYOUT_DEF=$1/final.def SCAN_DEF=${2:-$pnr}/2_scan.def RESULTS_DIR=$1 \
     openroad -no_init -exit scripts/design_checks.tcl
+}
+
+# every hand-off delivers the committed pin list
+pin_lists() {
+  local status=0
+  for list in build/handoff/reva/pins.csv build/handoff/revb/pins.csv build/fast/handoff/fast/pins.csv; do
+    if cmp doc/pins.csv "$list"; then
+      echo "$list: the same as doc/pins.csv"
+    else
+      status=1
+    fi
+  done
+  return $status
 }
 
 eco_estimate() {
@@ -80,6 +95,18 @@ step "clock slew at every clock pin, revision B" \
 
 # views for the GPU top level
 step "hand-off views of both revisions" make handoff THREADS="$threads"
+
+# the fast grade, from the same sources in build/fast
+step "fast grade flow to GDS" make GRADE=fast final THREADS="$threads"
+step "sign-off, fast grade" signoff_verdict build/checks/signoff_fast.log signoff/idrija_cpr_fast.toml -j 4 "${record[@]}"
+step "floorplan and scan check, fast grade" floorplan_check $fast $fast fast
+step "scan shift through every chain, fast grade" make GRADE=fast scan-shift SCAN_NETLIST=$fast/final.v THREADS="$threads"
+step "four-state reset check, fast grade's synthesized netlist" make GRADE=fast reset-x-check
+step "SLVT share, hold-buffer area, outline, fast grade" design_checks $fast $fast fast
+step "clock slew at every clock pin, fast grade" \
+  make GRADE=fast check-clock-slew LAYOUT_DEF=$fast/final.def SPEF_DIR=build/signoff/idrija_cpr_fast/parasitics
+step "hand-off views of the fast grade" make GRADE=fast handoff THREADS="$threads"
+step "pin lists of revisions A and B and the fast grade" pin_lists
 
 echo
 for name in "${failures[@]}"; do
