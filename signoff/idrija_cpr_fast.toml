@@ -81,3 +81,11 @@ reason = "asserted asynchronously into the reset synchronizer, released after tw
 what = "unread_input"
 names = ["frag_x[0]", "frag_x[6]", "frag_y[0]", "frag_y[6]"]
 reason = "bit 0 of each lane's quad origin never matters, since a quad covers at least 2 x 2 fine pixels and its origin is aligned down to that size"
+
+# the reset sweeps would pass the design description's twelve runs, so they stand as a second
+# bench, which the mutant and coverage checks run; the release steps run them in the simulator
+[[extra_bench]]
+top = "cpr_tb"
+files = ["tb/cpr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_both_sweep", "+test=reset_gpu_sweep"]
