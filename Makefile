@@ -41,6 +41,7 @@ help:
 	@echo "make ci          what CI runs: model self-test, bench, flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench       sign-off checks lock, design and bench (Verilator)"
 	@echo "make sim T=NAME  one scenario in the four-state simulator"
+	@echo "make mutant-proof MUTANT=N  sequential equivalence of mutant 20 or 33 against the RTL"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make synth | floorplan | place | equiv | early | check-floorplan"
@@ -67,6 +68,13 @@ model:
 .PHONY: bench
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# sequential equivalence of one mutant against the RTL, in build/mutant_proof
+MUTANT ?= 20
+
+.PHONY: mutant-proof
+mutant-proof:
+	bash scripts/mutant_proof.sh $(MUTANT)
 
 .PHONY: ci
 ci:
