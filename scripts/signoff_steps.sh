@@ -64,6 +64,11 @@ pin_lists() {
   return $status
 }
 
+# the reset sweeps exceed the design description's twelve runs, so they run here at the grade's period
+sweeps() {
+  make GRADE=$1 sim T=reset_both_sweep && make GRADE=$1 sim T=reset_gpu_sweep
+}
+
 eco_estimate() {
   local spef=build/signoff/idrija_cpr/parasitics
   LAYOUT_DEF=$pnr/final.def SPEF_SS=$spef/SS.spef SPEF_FF=$spef/FF.spef RESULTS_DIR=$pnr \
@@ -78,6 +83,9 @@ step "sign-off, revision A" signoff_verdict build/checks/signoff.log signoff/idr
 step "floorplan and scan check, revision A" floorplan_check $pnr
 step "scan shift through every chain, revision A" make scan-shift SCAN_NETLIST=$pnr/final.v THREADS="$threads"
 step "four-state reset check, synthesized netlist" make reset-x-check
+step "ready group's change proved equal to release 1.1's RTL" make equiv-release
+step "reset sweeps in the simulator, gpu_clk 1.0 ns" sweeps base
+step "own proof of mutant 20" make mutant-proof
 step "SLVT share, hold-buffer area, outline, revision A" design_checks $pnr
 step "clock slew at every clock pin, revision A" \
   make check-clock-slew LAYOUT_DEF=$pnr/final.def SPEF_DIR=build/signoff/idrija_cpr/parasitics
@@ -102,6 +110,7 @@ step "sign-off, fast grade" signoff_verdict build/checks/signoff_fast.log signof
 step "floorplan and scan check, fast grade" floorplan_check $fast $fast fast
 step "scan shift through every chain, fast grade" make GRADE=fast scan-shift SCAN_NETLIST=$fast/final.v THREADS="$threads"
 step "four-state reset check, fast grade's synthesized netlist" make GRADE=fast reset-x-check
+step "reset sweeps in the simulator, gpu_clk 0.9 ns" sweeps fast
 step "SLVT share, hold-buffer area, outline, fast grade" design_checks $fast $fast fast
 step "clock slew at every clock pin, fast grade" \
   make GRADE=fast check-clock-slew LAYOUT_DEF=$fast/final.def SPEF_DIR=build/signoff/idrija_cpr_fast/parasitics
