@@ -23,8 +23,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # routing capacity
 # The memories obstruct M1 to M4, so over the bank field M6 is the only horizontal layer
 # left to the signals. The stock 25% reserve is kept on the layers that reach cell pins,
-# while M6 and M7, which carry only through traffic, keep 10%.
-set_global_routing_layer_adjustment M2-M5 0.25
+# while M6 and M7, which carry only through traffic, keep 10%. The base grade's netlist of
+# release 1.2 ended its last global route with one M4 track over at the top edge of rate
+# memory 1, where the memory's obstruction takes part of the gcells' tracks, so it keeps 20%
+# on M4 and M5; the fast grade routes without overflow at 25%, and 20% moved its overflow to
+# M3 and M6 (run R6).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 [dict get {base 0.20 fast 0.25} $grade]
 set_global_routing_layer_adjustment M6-M7 0.10
 
 # a route without overflow writes no congestion report, so an old one is emptied first
