@@ -327,6 +327,25 @@ check_setup leaves the same items open as it does with the project's own constra
 cfg_rst_n, which are bounded by set_max_delay rather than by an input delay, and in shift mode the endpoints
 behind the clock gates.
 
+Fast grade
+~~~~~~~~~~
+
+The fast grade (idrija_cpr_fast) runs gpu_clk at 0.90 ns and drops into the same place as revision A: the same
+outline, memory positions, pins and pin list, the same ports, modes and scan chains, and the same behaviour
+at the ports cycle for cycle within each clock domain. It is held to the second stepping's 10 ps of hold
+uncertainty and 100 ps of data transition. Its port budgets are each interface's share of the shorter period:
+315 ps for the fragment inputs, frag_ready and rate_ready, 450 ps for the rate fill inputs and 405 ps for the
+tile store, while the register port and the shift ports keep 4 ns. The top level must therefore hold the same
+shares of 0.9 ns on its side.
+
+``make handoff`` run with ``GRADE=fast`` (and ``make signoff``, after revisions A and B) writes the fast grade's
+views to ``build/fast/handoff/fast/`` under the same names as revision A's: the GDS, the abstract, the functional
+and shift Liberty at SS, TT and FF (each corner in a session of its own), the netlist, the extraction of each
+corner, the two constraint files at 0.9 ns and the pin list. The abstract's outline and pins must equal revision
+A's, and the pin list doc/pins.csv, or the target fails. The top level swaps the grade's views for revision A's
+(or B's) without moving the block or its wires. A set written through the register port reaches the gpu side in
+the same number of cfg_clk cycles at either grade, and the reset rules of this document hold for both.
+
 Duties of the top level
 -----------------------
 
