@@ -188,3 +188,53 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router, 0 in drc
      - 10,716 (A), 10,752 (B)
      - `Release run of release 1.1 <c5_release.rst>`_
+   * - F0
+     - bac60ea (run C5's layout), fast constraints from 9d5d0b7
+     - sign-off timing of release 1.1's routed layout at 0.9 ns
+     - -54.8 (sign-off, 0.9 ns)
+     - -5,123
+     - +2.7 at FF (10 ps)
+     - not routed again
+     - not read
+     - 10,716
+     - `Release 1.1's layout timed at 0.9 ns <f0_fast_triage.rst>`_
+   * - F1
+     - branch fast at 9d5d0b7, grade parameter uncommitted
+     - fast grade to global route, stopped on overflow
+     - -101.6 (global-route estimate, 0.9 ns)
+     - -14,695
+     - not timed
+     - 8 tracks (global route)
+     - not routed
+     - not read
+     - `First fast-grade layout from release 1.1's RTL <f1_first_fast_run.rst>`_
+   * - F2
+     - 5bc905b
+     - fast grade to GDS with the new ready group, sign-off timing and electrical
+     - +18.2 (sign-off, 0.9 ns)
+     - 0
+     - +5.0 at FF (10 ps)
+     - none (global route)
+     - 0 router
+     - 11,704
+     - `Fast-grade layout with the new ready group <f2_new_ready_group.rst>`_
+   * - X1
+     - 9d5d0b7 and fastbench
+     - bench at 0.9 ns, traces of the register transfer, reset fix with its scenarios and model
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - `Register transfer under resets at 0.9 ns <x1_register_transfer_resets.rst>`_
+   * - R6
+     - 5d62444 to 95466df
+     - trials to the route stage's last global route, both grades
+     - +10.6 (A), +3.6 (fast), global-route estimate
+     - 0
+     - not timed
+     - 1 track to none (global route)
+     - not routed
+     - not read
+     - `One track of overflow at rate memory 1 with the RTL of release 1.2 <r6_overflow_release12.rst>`_
