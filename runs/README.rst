@@ -188,3 +188,23 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router, 0 in drc
      - 10,716 (A), 10,752 (B)
      - `Release run of release 1.1 <c5_release.rst>`_
+   * - M1
+     - 1650a0e (release 1.1's RTL and bench)
+     - the sign-off command's mutant check alone, loaded, with patience 10, and inside a whole sign-off
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - `Mutant verdicts against the sign-off command's time limits <m1_mutant_time_limits.rst>`_
+   * - C6
+     - c2ca8aa
+     - GDS of both revisions, whole sign-off of both, own checks, hand-off (make signoff, recorded)
+     - +10.8 (A), +9.0 (B)
+     - 0
+     - +7.7 at FF (A, 5 ps), +5.0 at FF (B, 10 ps)
+     - none (global route)
+     - 0 router, 0 in drc
+     - 10,716 (A), 10,752 (B)
+     - `Release run of release 1.1.1 <c6_release.rst>`_
