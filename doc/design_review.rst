@@ -308,7 +308,7 @@ pin plan").
      - The fast grade keeps release 1.1's memory positions and orientations, which the floorplan computes
        from the fixed outline alone, and its floorplan check compares every pin with doc/pins.csv.
      - runs F1 and F2 (the 18 memories' DEF lines equal run C5's); floorplan check of the fast grade;
-       the release run's pin list comparison of all three
+       run C7's pin list comparison of all three
    * - 30
      - A change of the ready group's RTL reopens revisions A and B, and constraints with parameterized
        hold and transition lines would break revision B's patch.
@@ -317,7 +317,7 @@ pin plan").
        literal, and the patch is rebuilt on the new lines. The ready group's change is proved equal to
        release 1.1's RTL; revisions A and B are rebuilt from the shared RTL and signed off again, and
        release 1.1 stays buildable from commit ea6b84f.
-     - make equiv-release; make revb in the release run; sign-off of revisions A and B in the release run
+     - make equiv-release and make revb in run C7; sign-off of revisions A and B in run C7 (setup +21.4 and +20.2 ps at SS)
    * - 31
      - The fixed outline leaves about 300 um2 of cells under revision A's 47% cap, less than a table of
        every entry's combined rate would take.
@@ -325,8 +325,8 @@ pin plan").
      - The ready group's change keeps the one-hot lookup and replaces the adders with thermometer bits
        and boundary terms, 43.7 um2 smaller, with no register added. The register transfer's reset fix
        adds six registers and 12.6 um2. The fast grade may start at up to 48%.
-     - synthesis reports of the ready group's change; floorplan start utilization of revision A and of
-       the fast grade (run F2: 46.30%) in the release run
+     - synthesis reports of the ready group's change; floorplan start utilization in run C7: revision A
+       45.93%, the fast grade 46.37%
    * - 32
      - Two port groups' margins at 0.9 ns were ideal-clock placement estimates, and store_ready feeds clock
        gates whose clocks arrive early.
@@ -339,7 +339,7 @@ pin plan").
      - The grid check would count the memories at their 1.0 GHz power.
      - minor
      - The fast grade's limits count 1.67 mW per bank and 1.11 mW per rate memory.
-     - the sign-off command's ir check of the fast grade in the release run
+     - the sign-off command's ir check of the fast grade in run C7 (2.22%)
    * - 34
      - A cross-domain latency was stated in gpu_clk cycles, which change with the period.
      - minor

@@ -258,3 +258,13 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - not routed
      - not read
      - `One track of overflow at rate memory 1 with the RTL of release 1.2 <r6_overflow_release12.rst>`_
+   * - C7
+     - 95466df
+     - GDS of revisions A and B and the fast grade, whole sign-off of all three, own checks, hand-offs (make signoff, recorded)
+     - +21.4 (A), +20.2 (B), +16.1 (fast, 0.9 ns)
+     - 0
+     - +7.0 at FF (A, 5 ps), +5.1 (B, 10 ps), +4.3 (fast, 10 ps)
+     - none (global route)
+     - 0 router, 0 in drc
+     - 10,623 (A), 10,666 (B), 11,832 (fast)
+     - `Release run of release 1.2 <c7_release.rst>`_
