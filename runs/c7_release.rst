@@ -80,7 +80,8 @@ revision A's own estimate of it read 2.69%. The ready group's change was proved 
 and the own proof of mutant 20 passed in 981 s with the machine loaded.
 
 ``signoff run --release`` on the run's build, each configuration with its own output folder, gave
-SIGNOFF PASS for revision A (29 checks) and for revision B (30 checks). FAST_RELEASE_RECORD
+SIGNOFF PASS for revision A (29 checks) and for revision B (30 checks). For the fast grade, run after its sign-off step, it gave
+SIGNOFF PASS with 29 checks.
 
 Not run here: release 1.1.1's sign-off again (run C6 is on its commit), and the protocol models
 (``make model``), which run outside the release steps (run X1).

@@ -7,7 +7,8 @@ fine pixels into 16 banks of tile memory and streams each finished 64x64 tile ou
 of 512 bits. It runs on gpu_clk at 1.0 GHz with a register port on cfg_clk at 100 MHz, and is
 implemented flat in ASAP7 with 18 memories. Revision A signs off at the base targets; revision B
 is a hold and transition ECO on revision A's routed database, in the same outline and pins. The
-design is described in [doc/specification.rst](doc/specification.rst), its ports and registers
+fast grade (idrija_cpr_fast) is a second product of the same sources with gpu_clk at 0.90 ns
+(1.11 GHz), again in the same outline and pins. The design is described in [doc/specification.rst](doc/specification.rst), its ports and registers
 in [doc/interface.rst](doc/interface.rst), and the notes for the GPU top level, with the
 hand-off views, in [doc/integration.rst](doc/integration.rst).
 
@@ -19,7 +20,7 @@ keep-out in the north-east corner, and the signal wires on M2 to M7.
 
 ## Status
 
-Release 1.2. Revisions A and B are signed off again at 1.0 GHz from the RTL of release 1.2, and the fast grade (idrija_cpr_fast, gpu_clk 0.90 ns) is signed off in the same outline, memory positions and pins: `make signoff` on a clean checkout of commit 95466df (run C7; the release commit adds documents and run records only) gave SIGNOFF PASS for revision A (28 checks passed), revision B (29) and the fast grade (28), all of the project's own checks and steps passed (`signoff: 28 passed, 0 failed`), revision B was proved equal to revision A, and the pin lists of all three equal doc/pins.csv. It took 9,546 s (159 minutes) with eight threads for the flow and four for each sign-off run. `signoff run --release` on the same build, each configuration with its own output folder, gave SIGNOFF PASS for revision A (29 checks, the record check among them) and SIGNOFF PASS for revision B (30 checks); the fast grade's is given in run C7's record. The figures below come from that run.
+Release 1.2. Revisions A and B are signed off again at 1.0 GHz from the RTL of release 1.2, and the fast grade (idrija_cpr_fast, gpu_clk 0.90 ns) is signed off in the same outline, memory positions and pins: `make signoff` on a clean checkout of commit 95466df (run C7; the release commit adds documents and run records only) gave SIGNOFF PASS for revision A (28 checks passed), revision B (29) and the fast grade (28), all of the project's own checks and steps passed (`signoff: 28 passed, 0 failed`), revision B was proved equal to revision A, and the pin lists of all three equal doc/pins.csv. It took 9,546 s (159 minutes) with eight threads for the flow and four for each sign-off run. `signoff run --release` on the same build, each configuration with its own output folder, gave SIGNOFF PASS for revision A (29 checks, the record check among them) and SIGNOFF PASS for revision B (30 checks); and SIGNOFF PASS for the fast grade (29 checks). The figures below come from that run.
 
 What changed against release 1.1.1 (commit d2c8cf4, run C6), and why:
 
