@@ -737,11 +737,60 @@ The floorplan follows the data flow from west to east.
 - A strip of 15.12 um along the east edge holds the store output buffer. The field and the strip take
   2 x 31.84 + 1.08 + 15.12 = 79.9 um of the width.
 - The rate memories stand upright near the south edge, west of centre, facing each other across the rate
-  logic, with the rate pins below them. The register port and cfg logic sit in the south-west corner.
+  logic, with the rate pins below them. The register port and cfg logic sit in the south-west corner. The
+  memories obstruct M1 to M4, and the centre's east-west nets cross their top edge, so that edge lies on a
+  boundary of the global router's gcells (0.57 um from the die's origin). The memories therefore stand at
+  y = 17.28 um, the first place at or above a south gap of 10.8 um on the 2.16 um macro grid whose top edge
+  (59.28 um) is a multiple of 0.57 um. Until release 1.2 they stood at 12.96 um, and their top edge took
+  part of a gcell row's tracks (run R7).
 - The keep-out is the 30 x 30 um north-east corner, held clear of cells, pins and M1 to M7 routing for the
   GPU's clock PLL. It is a hard placement blockage and a routing blockage on M1 to M7.
 - Macros are placed only in R0 or MY, on the placement grid. Every channel beside a macro is at least 14 um
   wide or fully blocked, because narrower rows get no tap cells.
+
+Spare cells
+~~~~~~~~~~~
+
+Every layout carries spare gates, so that a later functional fix can be made in metal alone. A cluster holds
+the gates that a patch of the control logic needs and no flop, since a held flop stops the clock tree
+builder, fails the scan and clock-slew checks, and would add a sink to a frozen tree. A change that needs a
+new state bit is therefore a base-layer change. The gates are LVT, because a metal patch cannot resize them
+and the likeliest patch lies on the ready group.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Width (um)
+   * - INVx2, INVx4
+     - 0.216, 0.324
+   * - BUFx2, BUFx4
+     - 0.270, 0.378
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1
+     - 0.324 each
+   * - OA21x2, AO22x1, XOR2x1
+     - 0.378, 0.486, 0.648
+   * - TIELOx1, for the inputs
+     - 0.162
+   * - Cluster, one row 0.27 um high
+     - 4.482 (1.210 um2, of which the gates take 1.166 um2)
+
+The clusters stand on a square grid of 15 um over the standard-cell area. Over the west band (fragment
+input, rate lookup and ready logic, west of the centre region) and over the centre region (expander,
+crossbar and merge) a second row of points lies midway between the grid's rows, so these areas hold twice as
+many. No cluster stands within 4 um of the core's edge, where the pins' nets enter, in the keep-out, on a
+memory, in a channel between two bank columns (the color copies and write registers fill them) or on a tap.
+Each cluster takes the nearest free place within 5 um of its point. The floorplan of release 1.3 gives 144
+clusters, 98 of them in the dense areas, which is 144 x 1.210 = 174.3 um2 of cells, about 1.6% of revision
+A's 10,623 um2 of cells in run C7, or two to three patches of some 20 gates each.
+
+Each cluster's inputs are tied to its own tie cell and its outputs are left open. The cells are named
+spare_NNN_ROLE (spare_042_nand2, for example). They are placed after global placement on their planned
+sites, held there and marked dont_touch, so that no repair sizes, moves or removes them and revision B's ECO
+leaves them where revision A placed them. The planned list (instance, master, cluster, and the lower-left
+corner in um) is the generated file doc/spares.csv. The placement stage stops when the floorplan plans a
+different list, the floorplan check compares every layout's spares with it, and the hand-off carries each
+layout's own list.
 
 Pin plan
 ~~~~~~~~

@@ -168,6 +168,12 @@ set rate_centre [expr {($core_llx + $column_x(0)) / 2}]
 set rate_x(0) [snap_down [expr {$rate_centre - $rate_channel / 2 - $rate_width}] $core_llx $site_width]
 set rate_x(1) [snap_down [expr {$rate_centre + $rate_channel / 2}] $core_llx $site_width]
 set rate_y [expr {$core_lly + $rate_south_gap}]
+for {set step 0} {abs(($rate_y + $rate_height) / $gcell_size - round(($rate_y + $rate_height) / $gcell_size)) > 1e-6} {incr step} {
+  if {$step == 30} {
+    error "no macro row within 30 steps puts the rate memories' top edge on a gcell boundary"
+  }
+  set rate_y [expr {$rate_y + $macro_step_y}]
+}
 place_macro -macro_name [lindex $rates 0] -exact -orientation MY -location [list [um $rate_x(0)] [um $rate_y]]
 place_macro -macro_name [lindex $rates 1] -exact -orientation R0 -location [list [um $rate_x(1)] [um $rate_y]]
 set rate_top [expr {$rate_y + $rate_height}]
@@ -200,10 +206,10 @@ foreach column {0 1 2 3} {
 }
 
 # crossbar and merge region keeps room for later hold and slew buffers
-set centre_llx [expr {$core_llx + 0.3 * ($column_x(0) - $core_llx)}]
+set centre_llx [expr {$core_llx + $centre_west_share * ($column_x(0) - $core_llx)}]
 set centre_urx [expr {$column_x(0) - $row_halo}]
 set centre_lly [expr {$rate_top + $macro_step_y}]
-set centre_ury [expr {$core_ury - 0.1 * $core_height}]
+set centre_ury [expr {$core_ury - $centre_north_share * $core_height}]
 create_blockage -max_density $centre_density_cap \
   -region [list [um $centre_llx] [um $centre_lly] [um $centre_urx] [um $centre_ury]]
 

@@ -309,6 +309,7 @@ hold_flops $sync_flops [expr {$sync_x - 4.0}] $sync_x [expr {[[$block getDieArea
 set_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
 global_placement -timing_driven -routability_driven -density $place_density
 
+
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
@@ -323,6 +324,21 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     $blockage setSoft
   }
 }
+
+# spare cells
+# The clusters stand where the plan puts them, found from the floorplan alone, so the plan must be
+# the committed spare list: a floorplan that moves a spare stops here until the list is made
+# again (make spare-list). They are placed after global placement, held FIRM on their sites, and
+# legalization moves the placed cells off them; dont_touch keeps every repair from them.
+source [file join [file dirname [info script]] spares.tcl]
+set spare_plan [spare_plan]
+spare_write_list $results_dir/spares.csv $spare_plan "flow/spares.tcl from the floorplan"
+set spare_list [flow_setting SPARE_LIST doc/spares.csv]
+if {![file readable $spare_list]
+    || [exec tail -n +2 $spare_list] ne [exec tail -n +2 $results_dir/spares.csv]} {
+  error "the spare plan ($results_dir/spares.csv) differs from $spare_list; make spare-list writes it again"
+}
+puts "spare cells placed: [spare_create $spare_plan] in [llength $spare_plan] clusters"
 
 # test control trees
 # scan_en reaches every flop and clock gate, and test_mode the reset bypasses. Both are held

@@ -93,6 +93,10 @@ set store_strip 15.12
 set field_keepout_gap 2.16
 set rate_channel 20.52
 set rate_south_gap 10.8
+# the global router's gcells are 0.57 um squares from the die's origin on this kit's tracks, and
+# a memory edge inside a gcell row takes part of that row's tracks, so the rate memories' top
+# edge, which the centre's nets cross, lies on a gcell boundary (run R7)
+set gcell_size 0.57
 set row_halo 0.54
 set min_channel 14.0
 # the centre keeps 20% free for later buffers. at 60% the crossbar and merge spread over the bank
@@ -123,5 +127,80 @@ proc scan_twin {master_name} {
   return ""
 }
 
+# the centre region (expander, crossbar, merge) spans from this share of the way from the
+# core's west edge to the bank field, and leaves this share of the core's height free at the top
+set centre_west_share 0.3
+set centre_north_share 0.1
+
 # placement
 set place_density 0.62
+
+# global routing reserve by layer, the same for both grades; extra is added on M2 to M5 when the
+# margin is measured
+set route_reserve {M2-M3 0.25 M4-M5 0.25 M6-M7 0.10}
+
+proc route_reserve {extra} {
+  foreach {layers share} $::route_reserve {
+    if {$layers in {M2-M3 M4-M5}} {
+      set share [expr {$share + $extra}]
+    }
+    set_global_routing_layer_adjustment $layers $share
+  }
+}
+
+# overflow by layer from the final congestion table of a global route's log
+proc route_overflow {log} {
+  set in_table 0
+  set rows 0
+  set layers {}
+  foreach line [split $log \n] {
+    if {[string match "*Final congestion report*" $line]} {
+      set in_table 1
+    } elseif {$in_table && [regexp {^(M\d+)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> layer tracks]} {
+      incr rows
+      if {$tracks > 0} {
+        lappend layers $layer $tracks
+      }
+    }
+  }
+  if {$rows == 0} {
+    error "a global route printed no congestion table, so its overflow is unknown; detailed routing is not started"
+  }
+  return $layers
+}
+
+proc hot_gcells {report} {
+  set handle [open $report]
+  set boxes [regexp -all -inline {bbox = \([^)]*\) - \([^)]*\)} [read $handle]]
+  close $handle
+  return [lmap box $boxes {string range $box 7 end}]
+}
+
+# spare cells
+# One cluster is the gates that a patch of the control logic needs, LVT since a metal patch
+# cannot resize them, and a tie cell for their inputs. Clusters stand on a square grid of
+# spare_pitch over the standard-cell area, with a second, offset row of points over the west
+# band and the centre region, so that those hold twice as many. Each cluster takes the nearest
+# free place within spare_slide of its point, off taps, memories and hard blockages, and none
+# stands within spare_keep_back of the core's edge, where the pins' nets enter, or in a channel
+# between two bank columns, which the color copies and write registers fill.
+set spare_masters {
+  inv2 INVx2_ASAP7_75t_L
+  inv4 INVx4_ASAP7_75t_L
+  buf2 BUFx2_ASAP7_75t_L
+  buf4 BUFx4_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  and2 AND2x2_ASAP7_75t_L
+  or2 OR2x2_ASAP7_75t_L
+  ao21 AO21x1_ASAP7_75t_L
+  oa21 OA21x2_ASAP7_75t_L
+  ao22 AO22x1_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_pin L
+set spare_prefix spare_
+set spare_pitch 15.0
+set spare_keep_back 4.0
+set spare_slide 5.0

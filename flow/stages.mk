@@ -9,7 +9,7 @@ $(eval $(call stamp,pnr_settings,flow/settings.tcl))
 $(eval $(call stamp,pnr_floorplan,flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call stamp,pnr_scan,flow/scan_swap.tcl))
 $(eval $(call stamp,pnr_pdn,flow/pdn.tcl))
-$(eval $(call stamp,pnr_place,flow/place.tcl $(PNR_SDC)))
+$(eval $(call stamp,pnr_place,flow/place.tcl flow/spares.tcl doc/spares.csv $(PNR_SDC)))
 
 # runs one stage script with the router and keeps its log
 define pnr_stage
@@ -32,9 +32,17 @@ $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def $(PNR_DIR)/4_place.v &: $(PNR_DIR)
 	$(call pnr_stage,place)
 	head -n 2 $(PNR_DIR)/reports/place_timing.rpt
 	cat $(PNR_DIR)/reports/place_area.rpt
+	STAGE_LAYOUT=$(PNR_DIR)/4_place.odb $(PNR_ENV) $(PNR) -exit scripts/stage_positions.tcl > $(PNR_DIR)/logs/stage_positions.log 2>&1 \
+		|| { tail -n 5 $(PNR_DIR)/logs/stage_positions.log; exit 1; }
+	grep -E '^(stage|[a-z_0-9]+ +[0-9])' $(PNR_DIR)/logs/stage_positions.log | tee $(PNR_DIR)/reports/stage_positions.rpt
 
 $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# the committed spare list, written again from the floorplan when the floorplan moves a spare
+.PHONY: spare-list
+spare-list: $(PNR_DIR)/3_pdn.odb
+	$(PNR_ENV) SPARE_FLOORPLAN=$< SPARE_LIST=doc/spares.csv $(PNR) -exit flow/spare_list.tcl
 
 .PHONY: floorplan scan pdn place picture check-floorplan
 floorplan: $(PNR_DIR)/1_floorplan.odb

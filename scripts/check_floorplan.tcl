@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set placed_def [flow_setting PLACED_DEF $results_dir/4_place.def]
 set pin_list [flow_setting PIN_LIST doc/pins.csv]
 set scan_def [flow_setting SCAN_DEF $results_dir/2_scan.def]
+set spare_list [flow_setting SPARE_LIST doc/spares.csv]
 
 # targets of the specification
 set target_die {164.16 196.29}
@@ -17,6 +18,7 @@ set target_macros {fakeregfile_128x64 16 fakeram7_256x32 2}
 set macro_orients {R0 MY}
 set async_flop_count 4
 set chain_limit 700
+set spare_tolerance 1.0
 set synchronizer_first_stages {*u_req_sync.meta* *u_ack_sync.meta* *_rst_sync.core_stage?0?* *_rst_sync.live_stage?0?*}
 set pin_edges {
   frag_* west
@@ -42,7 +44,7 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-foreach file [list $placed_def $scan_def $pin_list] {
+foreach file [list $placed_def $scan_def $pin_list $spare_list] {
   if {![file readable $file]} {
     puts "FAIL cannot read $file"
     exit 1
@@ -667,6 +669,97 @@ if {$tied_low > 0} {
   if {$failures == $before} {
     pass "chains: [llength $chain_ports] chains hold all $chained scan flops, the longest $longest"
   }
+}
+
+# spare cells: each cell of the list present with its master, held within spare_tolerance of
+# its planned place, inputs on its own cluster's tie cell alone, output open, and no other
+# cell named as a spare
+set before $failures
+set listed [dict create]
+set clusters [dict create]
+set lines [split [string trim [read [set handle [open $spare_list]]]] "\n"]
+close $handle
+foreach line [lrange $lines 2 end] {
+  lassign [split $line ,] name master cluster x y
+  dict set listed $name [list $master $cluster $x $y]
+  dict lappend clusters $cluster $name
+}
+if {[dict size $listed] == 0} {
+  fail "spares: $spare_list lists no cell"
+}
+set worst_distance 0.0
+dict for {name entry} $listed {
+  lassign $entry master cluster x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "spares: $name is missing"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    fail "spares: $name is a [[$inst getMaster] getName], not a $master"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    fail "spares: $name is [$inst getPlacementStatus], not held"
+  }
+  lassign [$inst getLocation] placed_x placed_y
+  set distance [expr {hypot($placed_x / double($dbu) - $x, $placed_y / double($dbu) - $y)}]
+  set worst_distance [expr {max($worst_distance, $distance)}]
+  if {$distance > $spare_tolerance} {
+    fail "spares: $name stands [format %.2f $distance] um from its planned place ($x, $y)"
+  }
+  set members [dict get $clusters $cluster]
+  set tie_name [lsearch -inline $members *_tie]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set drivers {}
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [[$other getInst] getName]
+          }
+        }
+      }
+      if {$drivers ne [list $tie_name]} {
+        fail "spares: input [$iterm getName] is not on the tie cell $tie_name alone"
+      }
+    } elseif {$net ne "NULL"} {
+      set others {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend others [[$other getInst] getName]
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        fail "spares: output [$iterm getName] reaches a port"
+      }
+      if {$name ne $tie_name && [llength $others] > 0} {
+        fail "spares: output [$iterm getName] is not open but drives [lindex $others 0]"
+      }
+      foreach other $others {
+        if {$other ni $members} {
+          fail "spares: the tie cell $name drives $other outside its cluster"
+        }
+      }
+    }
+  }
+}
+set unlisted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && ![dict exists $listed $name]} {
+    incr unlisted
+    if {$unlisted <= 5} {
+      fail "spares: $name is not in $spare_list"
+    }
+  }
+}
+if {$unlisted > 5} {
+  fail "spares: [expr {$unlisted - 5}] more cells named as spares are not in $spare_list"
+}
+if {$failures == $before} {
+  pass "spares: [dict size $listed] cells in [dict size $clusters] clusters as $spare_list plans them, at most [format %.2f $worst_distance] um away, inputs on their own tie cells, outputs open, so off the clock trees and scan chains"
 }
 
 if {$failures > 0} {
