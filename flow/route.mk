@@ -35,3 +35,11 @@ cts: $(PNR_DIR)/6_cts.odb
 route: $(PNR_DIR)/7_route.odb
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
 final-picture: $(PNR_DIR)/final.png
+
+
+# routing margin: the largest extra reserve on M2 to M5 at which the last global route still ends
+# without overflow, from the database saved ahead of it
+.PHONY: route-margin
+route-margin: $(PNR_DIR)/7_route.odb
+	$(PNR_ENV) $(PNR) -exit flow/route_margin.tcl > $(PNR_DIR)/logs/route_margin.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/route_margin.log; exit 1; }
+	cat $(PNR_DIR)/reports/route_margin.rpt

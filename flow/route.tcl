@@ -23,18 +23,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # routing capacity
 # The memories obstruct M1 to M4, so over the bank field M6 is the only horizontal layer
 # left to the signals. The stock 25% reserve is kept on the layers that reach cell pins,
-# while M6 and M7, which carry only through traffic, keep 10%. The base grade's netlist of
-# release 1.2 ended its last global route with one M4 track over at the top edge of rate
-# memory 1, where the memory's obstruction takes part of the gcells' tracks, so it keeps 20%
-# on M4 and M5; the fast grade routes without overflow at 25%, and 20% moved its overflow to
-# M3 and M6 (run R6).
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 [dict get {base 0.20 fast 0.25} $grade]
-set_global_routing_layer_adjustment M6-M7 0.10
+# while M6 and M7, which carry only through traffic, keep 10%.
+route_reserve 0.0
 
 # a route without overflow writes no congestion report, so an old one is emptied first
 close [open $reports_dir/route_congestion_first.rpt w]
 global_route -congestion_report_file $reports_dir/route_congestion_first.rpt -verbose
+set gcell_rows [[$block getGCellGrid] getGridY]
+if {[lindex $gcell_rows 0] != 0 || [lindex $gcell_rows 1] != round($gcell_size * [$block getDbUnitsPerMicron])} {
+  error "the global router's gcells start at [lindex $gcell_rows 0] with a pitch of\
+    [expr {[lindex $gcell_rows 1] - [lindex $gcell_rows 0]}], not at 0 with $gcell_size um as the floorplan assumes"
+}
 
 # repair on global routes
 # the test controls are held in this mode and would be passed by, so they are freed for the repairs
@@ -115,9 +114,17 @@ puts "memory pins driven through a buffer after a delay cell: $memory_drivers"
 flow_legalize
 check_placement -verbose
 
-# last global route, its output kept for the overflow check
+# last global route, its output kept for the overflow check; the database ahead of it is kept for
+# the margin measurement (make route-margin)
+write_db $results_dir/7_route_global.odb
 set congestion_report $reports_dir/route_congestion.rpt
 tee -variable global_route_log [list global_route -congestion_report_file $congestion_report -verbose]
+set overflow [route_overflow $global_route_log]
+if {[llength $overflow] > 0} {
+  error "the last global route ends with [tcl::mathop::+ {*}[dict values $overflow]] tracks of overflow ($overflow),\
+    listed in $congestion_report; detailed routing is not started"
+}
+puts "last global route: no overflow on any layer"
 
 estimate_parasitics -global_routing
 set timing_report $reports_dir/route_timing.rpt
@@ -136,34 +143,8 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digi
 set antenna_nets [check_antennas -report_file $reports_dir/route_antennas.rpt]
 puts "nets with antenna violations after global route: $antenna_nets"
 
-# no overflow into detailed routing
-# The overflow per layer is read from the final congestion table of the last global route.
-set overflow 0
-set overflow_layers {}
-set table_rows 0
-set in_table 0
-foreach line [split $global_route_log \n] {
-  if {[string match "*Final congestion report*" $line]} {
-    set in_table 1
-  } elseif {$in_table && [regexp {^(M\d+)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> layer tracks]} {
-    incr table_rows
-    incr overflow $tracks
-    if {$tracks > 0} {
-      lappend overflow_layers "$layer $tracks"
-    }
-  }
-}
-if {$table_rows == 0} {
-  error "the last global route printed no congestion table, so its overflow is unknown; detailed routing is not started"
-}
-if {$overflow > 0} {
-  error "the last global route ends with $overflow tracks of overflow ([join $overflow_layers {, }]),\
-    listed in $congestion_report; detailed routing is not started"
-}
-
 # a route without overflow may write an earlier route's places into its report
 close [open $congestion_report w]
-puts "last global route: no overflow on any layer"
 
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
 write_db $results_dir/7_route.odb
