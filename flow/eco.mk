@@ -62,7 +62,16 @@ revb-inputs:
 		test -s $$file || { echo "revb: $$file is missing; revision B needs revision A's final database and its sign-off extraction"; exit 1; }; \
 	done
 
-$(eval $(call stamp,revb,flow/eco.mk flow/repair.tcl flow/settings.tcl tools/pnr_hooks.tcl flow/gds.py $(REVB_PATCH) $(REVB_SDC_SOURCES) $(REVB_START) $(REVB_SPEF)))
+# The SPEFs are hashed without their *DATE line, since a release run of the sign-off extracts
+# them again with only a new date, and that must not redo the ECO.
+define stamp_undated
+$(BUILD)/stamps/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2); sed '/^\*DATE/d' $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp_undated,revb,flow/eco.mk flow/repair.tcl flow/settings.tcl tools/pnr_hooks.tcl flow/gds.py $(REVB_PATCH) $(REVB_SDC_SOURCES) $(REVB_START),$(REVB_SPEF)))
 $(BUILD)/stamps/revb.sha: | revb-inputs
 
 $(eval $(call second_stepping_constraints,$(REVB_DIR),$(BUILD)/stamps/revb.sha,$(REVB_SDC_SOURCES)))
