@@ -9,8 +9,11 @@ later, follows the first, and a third set comes from the protocol models' counte
 changes the architecture is checked the same way. The change from 32-bit slot colors to 3-bit color indices,
 made after the first routed runs, was checked against the requirements and the measured runs, and its cases
 form the fourth table. The pin plan and fixed outline of release 1.1 were checked the same way, and their cases
-form the last table (rows 24 to 28 are findings 17 to 21 of the Idrija-CPR plan review, section "Review of the
-pin plan").
+form the fifth table (rows 24 to 28 are findings 17 to 21 of the Idrija-CPR plan review, section "Review of the
+pin plan"). The fast grade of release 1.2 follows (rows 29 to 35 are findings 22 to 28, section "Review of the
+fast grade"), and last the spare cells of release 1.3 with revision C of release 1.4 (rows 36 to 40 are
+findings 29 to 33, section "Review of the spare cells and revision C"). A row whose cover belongs to a later
+release says that it is not yet done.
 
 .. list-table:: Architecture cases
    :header-rows: 1
@@ -354,3 +357,66 @@ pin plan").
        1.0 and 0.9 ns.
      - run X1; reset_both_sweep and reset_gpu_sweep (mutant and coverage benches, and own steps in the
        simulator at both periods); the protocol model
+
+.. list-table:: Spare cell and revision C cases (releases 1.3 and 1.4)
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - Revision C's kill term gates each lane's combined rate and the slot-count terms after the 64-entry
+       lookup, so the late fragment inputs pass through the new gate. An AND2 at SS takes 21.6 ps (LVT) to
+       28.3 ps (RVT) at the library's lightest point and about 34 to 48 ps at 20 ps of slew and 2.9 fF, plus
+       the detour to a spare cluster. Revision B's +20.2 ps on the ready group (run C7) would fall to about
+       -2 to -30 ps, and a metal-only change cannot resize a neighbour to win it back.
+     - serious
+     - With RATE_ENABLE at 0 the frozen RTL already runs the combiner as keep, so the kill forces the eight
+       frag_rate bits to 0 where they enter, off the lookup. Revision B's slack from frag_rate to ready_q,
+       wait_q and c0_q is read first and must leave about 60 ps for the gate and its wire. The RTL patch is
+       written the same way, and the spare gates are LVT.
+     - Not yet done: release 1.4's revision C, with the patch point on frag_rate, revision B's slack from
+       frag_rate read before the ECO, and revision C's sign-off at SS. The LVT spare gates are in release
+       1.3's spare list (doc/spares.csv).
+   * - 37
+     - rate_ring runs tiles 70 to 72 with CTRL = 1 under COMBINE = 1. Tile 70's lane 0 at (33, 56), with
+       rate 0x2, resolves as 1x2 in revision B and 1x1 in revision C, so drain beat 230 reads 5f9736c0 at
+       pixel (32, 57) where the file expects 06388f94. reset_both_sweep fails the same way in tiles 8
+       (replace) and 26 (min). The reference model and the scenario generator still encode the old rule, and
+       the design description already holds twelve bench runs.
+     - serious
+     - Revision C's patch covers the RTL, the reference model and the scenario generator. Revision C runs
+       regenerated copies of both scenarios, which must fail on revision B's RTL and pass on revision C's,
+       and revision B keeps the released files.
+     - Not yet done: release 1.4's revision C, with the regenerated rate_ring and reset_both_sweep copies
+       run on revision B's RTL and on revision C's.
+   * - 38
+     - A spare flop held dont_touch stops the clock tree builder. The floorplan and scan check reports a
+       plain flop as left out of scan, so some 160 spare flops would fail CI on the placed design, and the
+       clock-slew check fails on a clock pin that no clock reaches. Using the flop later would also add a sink
+       to a frozen tree.
+     - serious
+     - The clusters hold no flop. A change that needs a new state bit is a base-layer change.
+     - Release 1.3's spare cells: the spare stage (flow/spares.tcl) and its list doc/spares.csv, 144
+       clusters of 12 LVT gates and a tie cell with no flop; the floorplan and scan check, which compares the
+       placed spares with the list (run S3).
+   * - 39
+     - From the LEF a cluster with its flop is about 1.44 um2, and the planned grid gives some 160 clusters,
+       230 um2 or 2.2% of revision A's cell area, against the plan's 110 um2 and 1%.
+     - minor
+     - The clusters hold no flop, and the spare area is derived from the grid and the cells' LEF areas.
+     - The specification's section "Spare cells" and the spare list (doc/spares.csv): 144 clusters of 13
+       LVT cells, each 1.1664 um2 of gates and a tie cell of 0.0437 um2, 174.3 um2 in all, which is 1.6% of
+       revision A's 10,623 um2 of cells in run C7.
+   * - 40
+     - A kill decoded as MODE[1] ^ MODE[0] without ~MODE[2] also kills modes 5 and 6, which act as keep. It
+       passes a proof with RATE_ENABLE held at 1, the sign-off command's equivalence (the layout matches the
+       patched netlist) and a bench with no RATE_ENABLE 0 tile in modes 5 to 7.
+     - minor
+     - The own proof of revision C against revision B holds the kill term false (RATE_ENABLE at 1, or MODE
+       outside 1 and 2), and revision C's scenarios include a tile with RATE_ENABLE 0 in mode 6.
+     - Not yet done: release 1.4's revision C, with its own proof with the kill term false and the
+       scenario tile with RATE_ENABLE 0 in mode 6.

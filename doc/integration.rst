@@ -165,8 +165,8 @@ Hand-off
 
 Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
 an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
-equivalent to revision A. The ECO touched 1,242 of revision A's 73,834 placed cells (1.68%), against a limit of
-3%: it added 452 cells, resized 712 and moved 78 to legalize, and removed none (run C5).
+equivalent to revision A. The ECO touched 1,220 of revision A's 74,064 placed cells (1.65%), against a limit of
+3%: it added 608 cells, resized 563 and moved 49 to legalize, and removed none (run C7).
 
 ``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
 ``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. The views are
@@ -200,6 +200,9 @@ revision's views are written to ``reports/`` in its folder.
    * - Pin list
      - ``pins.csv``
      - The pin of every signal port, with its edge, layer and centre. Both revisions deliver the same file.
+   * - Spare list
+     - ``spares.csv``
+     - Every spare cell of the layout, with its master, cluster and lower-left corner.
    * - Netlist
      - ``idrija_cpr.v``
      - The routed netlist with the scan chains, without fill and tap cells.
@@ -231,6 +234,18 @@ compares each revision's copy with that revision's final layout and fails if a p
 unknown to the layout, on another edge or layer, or more than 1 nm from its centre. The result is written to
 ``reports/pins.rpt``.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 every layout holds 144 clusters of spare cells for later metal-only changes. A cluster has 12
+LVT gates (two inverters, two buffers, NAND2, NOR2, AND2, OR2, AO21, OA21, AO22 and XOR2) and a tie cell that
+holds their inputs, and no flop. The outputs are open. ``spares.csv`` is written from each hand-off's own final
+layout. After a comment line that names its generator and the header ``instance,master,cluster,x,y``, it has one
+row per spare cell with the lower-left corner in um to three decimals, in the order of the committed
+``doc/spares.csv``. make fails the hand-off if the layout holds no spare cell, or lacks a cell of
+``doc/spares.csv`` or holds it as another master. The result, with the number of cells that stand elsewhere than
+the committed list says, is written to ``reports/spares.rpt``.
+
 Clock latency and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -239,10 +254,10 @@ block's pins earlier than its own registers by that arrival, so that registers o
 same edge. The timing views carry each clock's insertion (the earliest and latest clock path inside the block), and
 their port arcs count from the clock pin and include it.
 
-The figures below are those of revision A in run C5. Revision B's are within 0.3 ps of them except
-store_data's latest clock-to-output, which its ECO moved to 651.0 ps at SS, 453.9 ps at TT and 346.9 ps at FF.
-They are taken with an ideal edge at the clock pin, inputs driven by BUFx2_ASAP7_75t_R and outputs loaded with
-4 fF. make writes each revision's own figures to ``reports/views.rpt``.
+The figures below are those of revision A in run C7. They are taken with an ideal edge at the clock pin, inputs
+driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revision's own figures to
+``reports/views.rpt``, and ``scripts/handoff_slacks.sh BUILD reva`` (or ``revb``, or ``fast`` for the fast grade's
+build) prints them from there as they are given here.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -255,26 +270,26 @@ They are taken with an ideal edge at the clock pin, inputs driven by BUFx2_ASAP7
      - store_data clock-to-output
      - frag_valid setup, hold
    * - SS
-     - 249.9 ps
-     - 172.1 to 267.8 ps
-     - 41.6 ps
-     - 39.6 to 44.0 ps
-     - 377.4 to 624.1 ps
-     - 188.6 ps, 131.5 ps
+     - 265.4 ps
+     - 177.7 to 283.2 ps
+     - 42.1 ps
+     - 39.9 to 44.1 ps
+     - 392.5 to 623.0 ps
+     - 194.6 ps, 165.9 ps
    * - TT
-     - 192.3 ps
-     - 136.4 to 206.8 ps
-     - 33.1 ps
-     - 31.4 to 35.1 ps
-     - 277.0 to 439.2 ps
-     - 121.3 ps, 114.6 ps
+     - 207.6 ps
+     - 127.8 to 221.2 ps
+     - 33.4 ps
+     - 31.8 to 35.1 ps
+     - 291.9 to 448.3 ps
+     - 107.6 ps, 145.2 ps
    * - FF
-     - 161.8 ps
-     - 110.3 to 176.8 ps
-     - 28.7 ps
-     - 27.2 to 30.4 ps
-     - 221.0 to 337.0 ps
-     - 77.6 ps, 106.3 ps
+     - 177.4 ps
+     - 99.4 to 190.8 ps
+     - 29.0 ps
+     - 27.5 to 30.4 ps
+     - 236.7 to 355.0 ps
+     - 59.3 ps, 135.6 ps
 
 .. list-table:: Scan shift mode (same clock arrivals and insertion)
    :header-rows: 1
@@ -283,14 +298,37 @@ They are taken with an ideal edge at the clock pin, inputs driven by BUFx2_ASAP7
      - scan_out clock-to-output
      - scan_in setup, hold
    * - SS
-     - 389.4 to 528.4 ps
-     - 52.8 ps, 176.4 ps
+     - 192.9 to 534.4 ps
+     - 51.7 ps, 189.6 ps
    * - TT
-     - 285.7 to 377.4 ps
-     - 30.1 ps, 145.0 ps
+     - 134.2 to 385.4 ps
+     - 29.2 ps, 158.2 ps
    * - FF
-     - 227.5 to 294.7 ps
-     - 15.4 ps, 130.6 ps
+     - 101.2 to 305.2 ps
+     - 14.4 ps, 144.0 ps
+
+Revision B's clock arrivals and insertion, its scan_out clock-to-output and its scan_in hold are within 0.3 ps
+of revision A's. Its views differ in the figures below, which the top level must take from them.
+
+.. list-table:: Revision B where it differs from revision A (run C7)
+   :header-rows: 1
+
+   * - Corner
+     - store_data clock-to-output
+     - frag_valid setup, hold
+     - scan_in setup
+   * - SS
+     - 392.6 to 636.1 ps
+     - 166.9 ps, 182.3 ps
+     - 78.8 ps
+   * - TT
+     - 292.0 to 457.4 ps
+     - 88.2 ps, 154.3 ps
+     - 47.3 ps
+   * - FF
+     - 236.7 to 357.9 ps
+     - 45.3 ps, 141.3 ps
+     - 27.3 ps
 
 The hold times at the pin are long because the input registers see the clock only after the insertion. Data
 launched by top registers that are clocked at the mean arrival, with the budgets' minimum input delay of 0, meets
@@ -300,7 +338,7 @@ No port arc passes through a memory, and the port figures do not depend on the m
 gpu_clk insertion is at the bank memories' clock pins, which are hung early on the tree, and every internal path
 into or out of a memory is timed on the memories' typical-only models derated by 10%. Those figures are estimates,
 and the views include them in each clock's minimum period. In the view sessions of functional mode the worst setup slack is
-+14.2 ps at SS, +176.3 ps at TT and +243.0 ps at FF.
++28.2 ps at SS, +186.4 ps at TT and +252.2 ps at FF in revision A, and +28.4, +185.9 and +251.7 ps in revision B.
 
 Every data input that the block reads has a setup and a hold arc, and gpu_rst_n and cfg_rst_n have a setup arc
 only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
@@ -317,9 +355,9 @@ func.sdc and shift.sdc hold the block's own constraints with every figure resolv
 sign-off command's port budget procedures. Each port delay refers to one register clock pin whose arrival stands for the mean
 register arrival at SS, TT and FF, and the first lines of each file name that pin and its distance from the mean.
 In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. shift.sdc
-therefore refers to a register that no clock gate drives (1.0 ps from the mean in revision A, run C5). For the same
-reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode, with these files
-as with the project's own. The timing views of each mode were written from a copy of that mode's file that leaves
+therefore refers to a register that no clock gate drives (within 1.5 ps of the mean in revision A and 1.6 ps in
+revision B, run C7). For the same reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode,
+with these files as with the project's own. The timing views of each mode were written from a copy of that mode's file that leaves
 the clock ports without a driving cell.
 
 make reads each file into the final netlist with OpenROAD, and requires that every object matches and that
@@ -341,7 +379,7 @@ shares of 0.9 ns on its side.
 ``make handoff`` run with ``GRADE=fast`` (and ``make signoff``, after revisions A and B) writes the fast grade's
 views to ``build/fast/handoff/fast/`` under the same names as revision A's: the GDS, the abstract, the functional
 and shift Liberty at SS, TT and FF (each corner in a session of its own), the netlist, the extraction of each
-corner, the two constraint files at 0.9 ns and the pin list. The abstract's outline and pins must equal revision
+corner, the two constraint files at 0.9 ns, the pin list and the spare list. The abstract's outline and pins must equal revision
 A's, and the pin list doc/pins.csv, or the target fails. The top level swaps the grade's views for revision A's
 (or B's) without moving the block or its wires. A set written through the register port reaches the gpu side in
 the same number of cfg_clk cycles at either grade, and the reset rules of this document hold for both.

@@ -67,6 +67,7 @@ $(eval $(call stamp,handoff_sdc,flow/settings.tcl flow/handoff_sdc.tcl flow/hand
 $(eval $(call stamp,handoff_abstract,flow/settings.tcl flow/handoff_abstract.tcl))
 $(eval $(call stamp,handoff_model,flow/settings.tcl flow/handoff_model.tcl flow/handoff_check_views.tcl))
 $(eval $(call stamp,handoff_pins,flow/settings.tcl flow/handoff_check_pins.tcl))
+$(eval $(call stamp,handoff_spares,flow/settings.tcl flow/spares.tcl flow/handoff_spares.tcl))
 
 # timing views of one revision, $(1)
 handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(TOP)_$(mode)_$(corner).lib))
@@ -88,7 +89,7 @@ define handoff_revision
 handoff-$(1): handoff-inputs-$(1) $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(TOP).v \
 	$(HANDOFF_DIR)/$(1)/reports/abstract.rpt \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/reports/$(mode)_sdc.rpt) \
-	$(HANDOFF_DIR)/$(1)/reports/views.rpt $(HANDOFF_DIR)/$(1)/reports/pins.rpt
+	$(HANDOFF_DIR)/$(1)/reports/views.rpt $(HANDOFF_DIR)/$(1)/reports/pins.rpt $(HANDOFF_DIR)/$(1)/reports/spares.rpt
 	@cat $$(filter %.rpt,$$^)
 	@echo "hand-off of $(HANDOFF_NAME_$(1)): $(HANDOFF_DIR)/$(1)"
 
@@ -138,6 +139,17 @@ $(HANDOFF_DIR)/$(1)/reports/pins.rpt: $(HANDOFF_DIR)/$(1)/pins.csv doc/pins.csv 
 	cmp doc/pins.csv $$< || { echo "$$< differs from doc/pins.csv: FAIL"; exit 1; }
 	{ grep -E '^(pins of|pins.csv)' $(HANDOFF_DIR)/$(1)/logs/pins.log; \
 	  echo "pins.csv: the same as doc/pins.csv: ok"; } > $$@
+
+# spare list
+# Each revision delivers its spare cells where its own final layout holds them, and the layout must
+# hold every cell of the committed doc/spares.csv with the same master.
+$(HANDOFF_DIR)/$(1)/spares.csv $(HANDOFF_DIR)/$(1)/reports/spares.rpt &: doc/spares.csv $(HANDOFF_LAYOUT_$(1)).odb \
+		$(call handoff_spef,$(1)) $(BUILD)/stamps/handoff_spares.sha
+	@mkdir -p $(HANDOFF_DIR)/$(1)/reports $(HANDOFF_DIR)/$(1)/logs
+	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb SPARE_LIST=$(HANDOFF_DIR)/$(1)/spares.csv SPARE_REFERENCE=doc/spares.csv \
+		$(PNR) -exit flow/handoff_spares.tcl > $(HANDOFF_DIR)/$(1)/logs/spares.log 2>&1 \
+		|| { grep -E '^FAIL|^spares|^Error|ERROR' $(HANDOFF_DIR)/$(1)/logs/spares.log; rm -f $(HANDOFF_DIR)/$(1)/spares.csv; exit 1; }
+	grep -E '^spares' $(HANDOFF_DIR)/$(1)/logs/spares.log > $(HANDOFF_DIR)/$(1)/reports/spares.rpt
 
 # standalone constraints
 # Each mode's file is resolved on the layout with the parasitics of every corner, and comes
