@@ -104,8 +104,9 @@ ifeq ($(GRADE),base)
 ci:
 	@bash scripts/ci_steps.sh
 
-# every result from a clean checkout to GDS, then the sign-off command and the own checks
-signoff: final
+# every result from a clean checkout to GDS, then the sign-off command and the own checks, the fast
+# grade's part beside revision A's
+signoff:
 	@bash scripts/signoff_steps.sh
 
 # views for the GPU top level, after the sign-off of each revision

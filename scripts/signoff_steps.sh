@@ -1,8 +1,34 @@
 #!/usr/bin/env bash
-# the whole sign-off of both revisions: the command and the project's own checks on revision A,
-# the ECO to revision B and the same on it, their hand-off views, then the fast grade likewise
+# the whole sign-off: the command and the project's own checks on revision A, the ECO to revision
+# B and the same on it, and their hand-off views, with the fast grade's flow and checks beside them
+# in build/fast. With an argument (base or fast) only that part runs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+part=${1:-all}
+if [ "$part" = all ]; then
+  mkdir -p build/checks
+  rm -f build/checks/reva_handoff.done build/checks/base_steps.result build/checks/fast_steps.result
+  SIGNOFF_PARTS=all bash "$0" fast > build/checks/fast_steps.log 2>&1 &
+  fast_pid=$!
+  SIGNOFF_PARTS=all bash "$0" base
+  base_status=$?
+  wait "$fast_pid"
+  fast_status=$?
+  echo
+  echo "=== fast grade's part (build/checks/fast_steps.log)"
+  grep -E '^(===|failed:|signoff:)' build/checks/fast_steps.log
+  read -r base_passed base_failed < <(grep -E '^signoff: ' build/checks/base_steps.result | sed -E 's/signoff: ([0-9]+) passed, ([0-9]+) failed/\1 \2/')
+  read -r fast_passed fast_failed < <(grep -E '^signoff: ' build/checks/fast_steps.result 2>/dev/null | sed -E 's/signoff: ([0-9]+) passed, ([0-9]+) failed/\1 \2/')
+  if [ -z "${fast_passed:-}" ]; then
+    echo "the fast grade's part left no result"
+    fast_passed=0
+    fast_failed=1
+  fi
+  echo "signoff: $((base_passed + fast_passed)) passed, $((base_failed + fast_failed)) failed"
+  [ "$base_status" -eq 0 ] && [ "$fast_status" -eq 0 ] && [ $((base_failed + fast_failed)) -eq 0 ]
+  exit
+fi
 
 threads=${THREADS:-8}
 
@@ -77,7 +103,9 @@ eco_estimate() {
 
 mkdir -p build/checks
 
+if [ "$part" = base ]; then
 # revision A
+step "revision A flow to GDS" make final THREADS="$threads"
 # the sign-off command reads at most 4 cores, since a whole run needs most of the memory
 step "sign-off, revision A" signoff_verdict build/checks/signoff.log signoff/idrija_cpr.toml -j 4 "${record[@]}"
 step "floorplan and scan check, revision A" floorplan_check $pnr
@@ -85,7 +113,6 @@ step "scan shift through every chain, revision A" make scan-shift SCAN_NETLIST=$
 step "four-state reset check, synthesized netlist" make reset-x-check
 step "ready group's change proved equal to release 1.1's RTL" make equiv-release
 step "reset sweeps in the simulator, gpu_clk 1.0 ns" sweeps base
-step "own proof of mutant 20" make mutant-proof
 step "SLVT share, hold-buffer area, outline, revision A" design_checks $pnr
 step "clock slew at every clock pin, revision A" \
   make check-clock-slew LAYOUT_DEF=$pnr/final.def SPEF_DIR=build/signoff/idrija_cpr/parasitics
@@ -103,9 +130,14 @@ step "clock slew at every clock pin, revision B" \
 
 # views for the GPU top level
 step "hand-off views of both revisions" make handoff THREADS="$threads"
+touch build/checks/reva_handoff.done
+step "routing margin, revision A (report)" make route-margin THREADS="$threads"
+fi
 
+if [ "$part" = fast ]; then
 # the fast grade, from the same sources in build/fast
 step "fast grade flow to GDS" make GRADE=fast final THREADS="$threads"
+step "own proof of mutant 20" make mutant-proof
 step "sign-off, fast grade" signoff_verdict build/checks/signoff_fast.log signoff/idrija_cpr_fast.toml -j 4 "${record[@]}"
 step "floorplan and scan check, fast grade" floorplan_check $fast $fast fast
 step "scan shift through every chain, fast grade" make GRADE=fast scan-shift SCAN_NETLIST=$fast/final.v THREADS="$threads"
@@ -114,12 +146,25 @@ step "reset sweeps in the simulator, gpu_clk 0.9 ns" sweeps fast
 step "SLVT share, hold-buffer area, outline, fast grade" design_checks $fast $fast fast
 step "clock slew at every clock pin, fast grade" \
   make GRADE=fast check-clock-slew LAYOUT_DEF=$fast/final.def SPEF_DIR=build/signoff/idrija_cpr_fast/parasitics
+# the fast grade's hand-off compares its abstract with revision A's, so it waits for that one
+while [ "${SIGNOFF_PARTS:-}" = all ] && [ ! -e build/checks/reva_handoff.done ] && [ ! -e build/checks/base_steps.result ]; do
+  sleep 30
+done
 step "hand-off views of the fast grade" make GRADE=fast handoff THREADS="$threads"
-step "pin lists of revisions A and B and the fast grade" pin_lists
+step "routing margin, fast grade (report)" make GRADE=fast route-margin THREADS="$threads"
+fi
+
+if [ "$part" = base ]; then
+  # the fast grade's hand-off must be there for the pin lists
+  while [ "${SIGNOFF_PARTS:-}" = all ] && [ ! -e build/checks/fast_steps.result ]; do
+    sleep 30
+  done
+  step "pin lists of revisions A and B and the fast grade" pin_lists
+fi
 
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed" | tee build/checks/${part}_steps.result
 [ "$failed" -eq 0 ]
