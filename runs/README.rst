@@ -268,3 +268,78 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router, 0 in drc
      - 10,623 (A), 10,666 (B), 11,832 (fast)
      - `Release run of release 1.2 <c7_release.rst>`_
+   * - M2
+     - 95466df
+     - the sign-off command's mutant check alone, signoff 1.6d
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - `Mutant check tried again <m2_mutants_again.rst>`_
+   * - S3
+     - 1cb2c0d
+     - GDS of revision A and the fast grade with spare cells, timing checks of the sign-off command
+     - +5.9 (A), +3.7 (fast), repair stage's extraction
+     - 0
+     - +6.1 (A), +5.9 (fast) at FF, repair stage's extraction
+     - none (last global route)
+     - not read
+     - not read
+     - `Spare cells in every layout <s3_spare_cells.rst>`_
+   * - R7
+     - 1cb2c0d to 9e01763
+     - trials to the route stage's last global route and margin routes, both grades
+     - not read
+     - not read
+     - not read
+     - none (A), none (fast); margin 0 and under 1 point
+     - not routed
+     - not read
+     - `Routing margin at rate memory 1 <r7_routing_margin.rst>`_
+   * - P3
+     - 1cb2c0d (trials not committed)
+     - placement regions for the centre stages, to the route stage's last global route
+     - -5.6 to +54.1 at placement
+     - not read
+     - not read
+     - 2 to 32 tracks
+     - not routed
+     - not read
+     - `Holding the centre stages by regions <p3_centre_stages.rst>`_
+
+Stage positions
+---------------
+
+The median position (x, y in um) of each pipeline stage's registers in the placed layout, from
+scripts/stage_positions.tcl (the place stage writes it to reports/stage_positions.rpt). The stages
+are not held by the floorplan (run P3), so a netlist change can move them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - C7, revision A
+     - C7, fast grade
+   * - Fragment input, C0
+     - 10.1, 169.4
+     - 11.1, 171.0
+   * - Rate record
+     - 21.2, 97.6
+     - 24.7, 97.6
+   * - Expander, C2
+     - 22.9, 166.6
+     - 32.9, 168.3
+   * - Crossbar, C3
+     - 28.5, 158.4
+     - 22.1, 160.4
+   * - Crossbar, C4 colors
+     - 73.9, 61.8
+     - 68.7, 51.7
+   * - Merge, C4
+     - 40.0, 119.7
+     - 39.4, 117.3
+   * - Merge, C5
+     - 76.8, 56.8
+     - 77.5, 54.9
