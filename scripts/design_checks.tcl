@@ -74,14 +74,25 @@ set slvt_cells 0
 set cell_area 0.0
 set hold_cells 0
 set hold_area 0.0
+set spare_cells 0
+set spare_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [physical_only $master]} {
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_of $master]}]
+    continue
+  }
+  if {[physical_only $master]} {
     continue
   }
   incr cells
   set area [area_of $master]
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[string match *_SL [$master getName]]} {
     incr slvt_cells
   }
@@ -111,6 +122,17 @@ if {$hold_share >= $hold_area_limit} {
 } else {
   pass $figure
 }
+
+# spare cells and the final utilization, reported
+if {$spare_cells == 0} {
+  fail "spares: no spare cell in $layout_def"
+} else {
+  pass "spares: $spare_cells cells, [format %.1f $spare_area] um2, [format %.2f [expr {100.0 * $spare_area / $cell_area}]] % of the cell area (report)"
+}
+set core_box [$block getCoreArea]
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
+pass "final utilization: [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] % of the core,\
+  cells [format %.1f $cell_area] um2 and memories [format %.1f $macro_area] um2 (report)"
 
 # outline of the layout, which must be the scan netlist's
 proc box_of {rect} {
