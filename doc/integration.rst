@@ -165,8 +165,8 @@ Hand-off
 
 Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
 an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
-equivalent to revision A. The ECO touched 1,220 of revision A's 74,064 placed cells (1.65%), against a limit of
-3%: it added 608 cells, resized 563 and moved 49 to legalize, and removed none (run C7).
+equivalent to revision A. The ECO touched 1,327 of revision A's 76,398 placed cells (1.74%), against a limit of
+3%: it added 661 cells, resized 573 and moved 93 to legalize, and removed none, and left every spare cell in place (run C8).
 
 ``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
 ``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. The views are
@@ -254,7 +254,7 @@ block's pins earlier than its own registers by that arrival, so that registers o
 same edge. The timing views carry each clock's insertion (the earliest and latest clock path inside the block), and
 their port arcs count from the clock pin and include it.
 
-The figures below are those of revision A in run C7. They are taken with an ideal edge at the clock pin, inputs
+The figures below are those of revision A in run C8. They are taken with an ideal edge at the clock pin, inputs
 driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revision's own figures to
 ``reports/views.rpt``, and ``scripts/handoff_slacks.sh BUILD reva`` (or ``revb``, or ``fast`` for the fast grade's
 build) prints them from there as they are given here.
@@ -270,26 +270,26 @@ build) prints them from there as they are given here.
      - store_data clock-to-output
      - frag_valid setup, hold
    * - SS
-     - 265.4 ps
-     - 177.7 to 283.2 ps
-     - 42.1 ps
-     - 39.9 to 44.1 ps
-     - 392.5 to 623.0 ps
-     - 194.6 ps, 165.9 ps
+     - 261.6 ps
+     - 164.3 to 283.7 ps
+     - 39.5 ps
+     - 37.3 to 41.4 ps
+     - 391.0 to 635.0 ps
+     - 192.3 ps, 150.4 ps
    * - TT
-     - 207.6 ps
-     - 127.8 to 221.2 ps
-     - 33.4 ps
-     - 31.8 to 35.1 ps
-     - 291.9 to 448.3 ps
-     - 107.6 ps, 145.2 ps
+     - 204.2 ps
+     - 118.9 to 220.7 ps
+     - 31.2 ps
+     - 29.4 to 32.8 ps
+     - 291.1 to 454.0 ps
+     - 105.5 ps, 134.3 ps
    * - FF
-     - 177.4 ps
-     - 99.4 to 190.8 ps
-     - 29.0 ps
-     - 27.5 to 30.4 ps
-     - 236.7 to 355.0 ps
-     - 59.3 ps, 135.6 ps
+     - 174.7 ps
+     - 91.5 to 190.4 ps
+     - 26.9 ps
+     - 25.3 to 28.3 ps
+     - 237.3 to 354.2 ps
+     - 57.6 ps, 125.8 ps
 
 .. list-table:: Scan shift mode (same clock arrivals and insertion)
    :header-rows: 1
@@ -298,19 +298,19 @@ build) prints them from there as they are given here.
      - scan_out clock-to-output
      - scan_in setup, hold
    * - SS
-     - 192.9 to 534.4 ps
-     - 51.7 ps, 189.6 ps
+     - 225.9 to 532.0 ps
+     - 53.7 ps, 204.1 ps
    * - TT
-     - 134.2 to 385.4 ps
-     - 29.2 ps, 158.2 ps
+     - 154.5 to 384.0 ps
+     - 31.2 ps, 166.1 ps
    * - FF
-     - 101.2 to 305.2 ps
-     - 14.4 ps, 144.0 ps
+     - 114.3 to 305.0 ps
+     - 16.4 ps, 143.2 ps
 
 Revision B's clock arrivals and insertion, its scan_out clock-to-output and its scan_in hold are within 0.3 ps
 of revision A's. Its views differ in the figures below, which the top level must take from them.
 
-.. list-table:: Revision B where it differs from revision A (run C7)
+.. list-table:: Revision B where it differs from revision A (run C8)
    :header-rows: 1
 
    * - Corner
@@ -318,17 +318,17 @@ of revision A's. Its views differ in the figures below, which the top level must
      - frag_valid setup, hold
      - scan_in setup
    * - SS
-     - 392.6 to 636.1 ps
-     - 166.9 ps, 182.3 ps
-     - 78.8 ps
+     - 391.0 to 634.5 ps
+     - 151.8 ps, 189.0 ps
+     - 80.9 ps
    * - TT
-     - 292.0 to 457.4 ps
-     - 88.2 ps, 154.3 ps
-     - 47.3 ps
+     - 291.1 to 453.6 ps
+     - 79.4 ps, 157.0 ps
+     - 49.3 ps
    * - FF
-     - 236.7 to 357.9 ps
-     - 45.3 ps, 141.3 ps
-     - 27.3 ps
+     - 237.3 to 353.9 ps
+     - 41.1 ps, 140.2 ps
+     - 29.3 ps
 
 The hold times at the pin are long because the input registers see the clock only after the insertion. Data
 launched by top registers that are clocked at the mean arrival, with the budgets' minimum input delay of 0, meets
@@ -338,7 +338,7 @@ No port arc passes through a memory, and the port figures do not depend on the m
 gpu_clk insertion is at the bank memories' clock pins, which are hung early on the tree, and every internal path
 into or out of a memory is timed on the memories' typical-only models derated by 10%. Those figures are estimates,
 and the views include them in each clock's minimum period. In the view sessions of functional mode the worst setup slack is
-+28.2 ps at SS, +186.4 ps at TT and +252.2 ps at FF in revision A, and +28.4, +185.9 and +251.7 ps in revision B.
++21.9 ps at SS, +176.9 ps at TT and +247.0 ps at FF in revision A, and +23.5, +177.8 and +247.6 ps in revision B.
 
 Every data input that the block reads has a setup and a hold arc, and gpu_rst_n and cfg_rst_n have a setup arc
 only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
@@ -355,8 +355,7 @@ func.sdc and shift.sdc hold the block's own constraints with every figure resolv
 sign-off command's port budget procedures. Each port delay refers to one register clock pin whose arrival stands for the mean
 register arrival at SS, TT and FF, and the first lines of each file name that pin and its distance from the mean.
 In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. shift.sdc
-therefore refers to a register that no clock gate drives (within 1.5 ps of the mean in revision A and 1.6 ps in
-revision B, run C7). For the same reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode,
+therefore refers to a register that no clock gate drives (within 1.1 ps of the mean in both revisions, run C8). For the same reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode,
 with these files as with the project's own. The timing views of each mode were written from a copy of that mode's file that leaves
 the clock ports without a driving cell.
 

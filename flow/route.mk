@@ -29,6 +29,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(BUILD)/stamps/pnr_gds.sha
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_ROUTED=1 $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+	magick $@ -colors 64 PNG8:$@
 
 .PHONY: cts route final final-picture
 cts: $(PNR_DIR)/6_cts.odb

@@ -309,6 +309,17 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - not read
      - `Holding the centre stages by regions <p3_centre_stages.rst>`_
 
+   * - C8
+     - 7593633
+     - GDS of revisions A and B and the fast grade with spare cells, whole sign-off of all three, own checks, hand-offs (make signoff, recorded)
+     - +13.5 (A), +14.6 (B), +9.2 (fast, 0.9 ns)
+     - 0
+     - +6.7 at FF (A, 5 ps), +4.6 (B, 10 ps), +5.3 (fast, 10 ps)
+     - none in the last global route; margin 0 (A), under 1 point (fast)
+     - 0 router, 0 in drc
+     - 10,855 (A), 10,902 (B), 11,997 (fast)
+     - `Release run of release 1.3 <c8_release.rst>`_
+
 Stage positions
 ---------------
 
@@ -322,24 +333,44 @@ are not held by the floorplan (run P3), so a netlist change can move them.
    * - Stage
      - C7, revision A
      - C7, fast grade
+     - C8, revision A
+     - C8, fast grade
    * - Fragment input, C0
      - 10.1, 169.4
      - 11.1, 171.0
-   * - Rate record
+     - 10.4, 169.7
+     - 10.9, 156.5
+   * - Rate record (held)
      - 21.2, 97.6
      - 24.7, 97.6
+     - 21.2, 97.6
+     - 21.2, 97.6
    * - Expander, C2
      - 22.9, 166.6
      - 32.9, 168.3
+     - 25.4, 167.0
+     - 36.9, 149.4
    * - Crossbar, C3
      - 28.5, 158.4
      - 22.1, 160.4
+     - 28.8, 157.5
+     - 47.0, 124.1
    * - Crossbar, C4 colors
      - 73.9, 61.8
      - 68.7, 51.7
+     - 72.0, 62.1
+     - 67.6, 53.2
    * - Merge, C4
      - 40.0, 119.7
      - 39.4, 117.3
+     - 40.2, 120.2
+     - 42.0, 136.5
    * - Merge, C5
      - 76.8, 56.8
      - 77.5, 54.9
+     - 75.9, 58.5
+     - 68.1, 49.3
+
+Between C7 and C8 the netlists are the same, and the spare cells and the rate memories' new place
+moved the fast grade's crossbar C3 stage by 44 um and its merge C4 stage by 19 um, which the
+floorplan does not prevent (run P3).
