@@ -83,5 +83,9 @@ C4 stages (runs table, stage positions). Revision B's ECO added 661 cells, resiz
 A's own estimate of it read 2.56%. The own proof of mutant 20 passed in 1,004 s beside the sign-off
 runs.
 
+``signoff run --release`` on this build, each configuration with its own output folder, gave
+SIGNOFF PASS for revision A (29 checks), revision B (30 checks) and the fast grade (29 checks); the
+fast grade's ran beside the base part's revision B sign-off, and revision B's beside revision A's.
+
 Not checked here: the routing margin of revision B, whose ECO routes incrementally on revision A's
 routes.

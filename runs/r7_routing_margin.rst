@@ -82,5 +82,7 @@ without overflow, except revision A's first route, before repair, with one track
 memories' top edge was one cause; the other is the merge's logic on both sides of rate memory 1,
 and with the pockets held free the store strip is next.
 
-Not checked here: whether a lower density over the whole centre would widen the margin, since the
-outline is fixed and the centre's cells already fill it to the cap.
+Not checked here: revision A's margin before the fix, since the route stage did not yet save its
+database ahead of the last global route; and whether a lower density over the whole centre would
+widen the margin, since the outline is fixed and the centre's cells already fill it to the cap. The
+release run C8 measured the same margins on the same layouts.
