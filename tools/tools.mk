@@ -87,16 +87,20 @@ equiv-release: build/synth/$(TOP).v tools/eqcheck.yaml
 	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck.yaml > $(EQUIV_RELEASE_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_RELEASE_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|ERROR|error' run.log; exit $$status; }
 
-# four-state simulation of one scenario
+# four-state simulation of scenario $(T): $(1) RTL files, $(2) bench, $(3) log folder, $(4) more plusargs
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 T ?= workload
 
+define sim_scenario
+	mkdir -p $(3)
+	printf '%s\n' $(MACRO_MODELS) $(SIM_KIT_CELLS) $(1) $(2) > $(3)/files.f
+	$(SIM) $(SIM_OPTIONS) -f $(3)/files.f --top cpr_tb +test=$(T) +period_ns=$(SIM_PERIOD_NS) $(4) 2>&1 | tee $(3)/$(T).log | tail -n 5
+	tail -n 1 $(3)/$(T).log | grep -qx 'BENCH PASS'
+endef
+
 .PHONY: sim
 sim:
-	mkdir -p $(BUILD)/sim
-	printf '%s\n' $(MACRO_MODELS) $(SIM_KIT_CELLS) $(RTL_FILES) $(BENCH) > $(BUILD)/sim/files.f
-	$(SIM) $(SIM_OPTIONS) -f $(BUILD)/sim/files.f --top cpr_tb +test=$(T) +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(BUILD)/sim/$(T).log | tail -n 5
-	tail -n 1 $(BUILD)/sim/$(T).log | grep -qx 'BENCH PASS'
+	$(call sim_scenario,$(RTL_FILES),$(BENCH),$(BUILD)/sim)
 
 # reset check: four-state simulation of the synthesized netlist from X
 RESET_X_NETLIST ?= $(BUILD)/synth/$(TOP).v
