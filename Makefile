@@ -57,6 +57,7 @@ include flow/route.mk
 include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/revc.mk
 
 .PHONY: help
 help:
@@ -75,6 +76,7 @@ help:
 	@echo "make revb        revision B: the constraint patch and the ECO on revision A's final database, to GDS"
 	@echo "make signoff     everything to GDS, then the sign-off command and the own checks"
 	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics and constraints of both revisions, or of the fast grade"
+	@echo "make revc-sources | revc-sim T=NAME | revc-sim-b T=NAME | revc-cases-check  revision C's patched sources and scenarios"
 	@echo "GRADE=fast       any flow target for the fast grade (gpu_clk 0.9 ns) in build/fast; make GRADE=fast final"
 
 # reference model and scenarios

@@ -664,6 +664,118 @@ of them at 900 ps. The ready group reaches 0.9 ns through its decode: each axis 
 the record lookup as two thermometer bits, the 4:1 aspect rule follows the selection, and the slot-cycle
 count is a set of boundary terms in place of an add and compare (runs F0 to F2).
 
+Revision C
+----------
+
+Revision C is the third stepping of the base product. It changes how the combiner treats a disabled rate
+image, as a metal-only change on revision B's routed database that uses the spare cells. Revisions A and B
+and the fast grade keep the function described in the sections above. This section gives revision C's rule
+and sources; its layout is not built yet.
+
+The graphics APIs treat a missing rate image as an image of 1x1 entries, and their combiner still runs. In
+revision C, while the applied CTRL.RATE_ENABLE is 0, each lane's image entry counts as field value 0 on both
+axes and the combiner runs as COMBINE.MODE says. Replace and min then give 1x1, and the other modes give the
+draw rate as before. With RATE_ENABLE at 1 nothing changes.
+
+.. list-table:: Combined rate with CTRL.RATE_ENABLE at 0
+   :header-rows: 1
+
+   * - COMBINE.MODE
+     - Revisions A and B
+     - Revision C
+   * - 0 (keep), 3 (max), 4 (sum), 5 to 7
+     - draw rate
+     - draw rate
+   * - 1 (replace)
+     - draw rate
+     - 1x1
+   * - 2 (min)
+     - draw rate
+     - 1x1
+
+The combined rate is the one that the beat carries into C0, and the piece count k follows it exactly. A beat
+of two quads that resolve to 1x1 therefore takes one slot cycle, whatever their draw rates, and frag_ready
+is not held after it. Fill (128 cycles), drain (256 cycles), the ten-cycle bound and the register transfer
+are unchanged, and a tile consumes its record whether RATE_ENABLE is 1 or 0.
+
+Kill term
+~~~~~~~~~
+
+cpr_frag_in decodes a kill term from the applied CTRL and COMBINE that cpr_cfg_rx holds, and forces the
+eight frag_rate bits to 0 where they enter the block, ahead of the combiner and the slot-count terms:
+
+::
+
+   rate_kill = ~RATE_ENABLE & ~MODE[2] & (MODE[1] ^ MODE[0])
+
+While RATE_ENABLE is 0 the combiner already runs as keep, so a draw rate of 0 gives 1x1 in the beat's rate
+and in its piece count alike. The decode uses all three MODE bits, because modes 5 and 6 also have
+MODE[1] ^ MODE[0] set and must keep the draw rate. The change is about ten gates, three for the decode and
+one two-input AND for each frag_rate bit.
+
+The kill acts on the draw rate and not on the combined rate, because a gate after the image lookup would
+lengthen the ready group's path from the origin bits, the block's longest input path. The draw-rate bits
+skip the 64-entry lookup. Revision B's setup slack from frag_rate into ready_q, wait_q and the C0 register
+must leave about 60 ps at SS for the gate and its wire to a spare cluster. The applied set changes only at
+idle points, so the kill term is constant while a tile is open.
+
+Sources
+~~~~~~~
+
+The released RTL, reference model, scenario generator and testbench stay as they are, and revisions A and B
+build from them. Revision C is a copy of them in build/revc with three patches, which ``make revc-sources``
+applies.
+
+.. list-table:: Revision C sources
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - eco/revc_rtl.patch
+     - The kill term in cpr_frag_in.
+   * - eco/revc_model.patch
+     - The rule in the reference model and its self-test, and the scenario rate_off in the generator.
+   * - eco/revc_tb.patch
+     - The testbench's count of slot cycles under the rule, and its scenario folder.
+   * - tests/cases_revc
+     - The scenarios that the patched generator writes differently from tests/cases, and the new one.
+       ``make revc-cases`` writes them, and ``make revc-cases-check`` fails when they differ from the
+       generator's output or when an unchanged scenario stands among them.
+   * - designs/idrija_cpr_revc.json
+     - The design description, with the patched copies, revision C's scenario folder (build/revc/cases,
+       tests/cases with the files of tests/cases_revc in their place) and the same twelve runs as
+       revision B's.
+
+The patched copy is synthesized as revision C's reference netlist. Wherever the kill term is 0 (RATE_ENABLE
+at 1, or MODE outside 1 and 2) revision C must be equal to revision B.
+
+Scenarios
+~~~~~~~~~
+
+Two released scenarios run RATE_ENABLE 0 under replace or min, so their expected tiles change. The other
+twelve are the same as the released files. ``make revc-sim T=NAME`` plays a scenario of revision C's folder
+on revision C's RTL and ``make revc-sim-b T=NAME`` on revision B's.
+
+.. list-table:: Scenarios that differ in revision C
+   :header-rows: 1
+
+   * - Scenario
+     - Content
+   * - rate_ring
+     - Tiles 70 and 72 run RATE_ENABLE 0 under replace and resolve at 1x1.
+   * - reset_both_sweep
+     - Tiles 8 (replace) and 26 (min) run RATE_ENABLE 0 and resolve at 1x1.
+   * - rate_off (new)
+     - A tile in each COMBINE.MODE with RATE_ENABLE at 0, mode 6 first, each with a quad in every entry and
+       no draw rate of 1x1. Then a measured tile of 128 beats under replace whose 2x2 to 4x4 draws resolve at 1x1
+       and must fill in 128 cycles (305 if paced by the draw rates), and a tile with the image enabled
+       again. Each tile is offered after the poll that shows its set applied, so that the testbench checks
+       the spacing of every beat.
+
+Each of the three must fail on revision B's RTL and pass on revision C's. The released rate_ring and
+reset_both_sweep fail on revision C's RTL, and the other released scenarios pass on it. rate_off, like the
+two sweeps, runs outside the twelve runs of the design description.
+
 Modes and scan
 --------------
 

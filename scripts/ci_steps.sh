@@ -37,10 +37,26 @@ signoff_verdict() {
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# revision C's scenarios pass on its patched RTL and fail on the released one
+revc_scenarios() {
+  local status=0
+  for scenario in rate_ring reset_both_sweep rate_off; do
+    make revc-sim T=$scenario > build/ci/revc_$scenario.log 2>&1 || { echo "$scenario fails on revision C's RTL"; status=1; }
+    if make revc-sim-b T=$scenario > build/ci/revb_$scenario.log 2>&1; then
+      echo "$scenario passes on revision B's RTL"
+      status=1
+    fi
+  done
+  [ $status -eq 0 ] && echo "rate_ring, reset_both_sweep, rate_off: pass on revision C's RTL, fail on revision B's"
+  return $status
+}
+
 mkdir -p build/ci
 
 step "reference model self-test" python3 tests/gen/test_ref.py
 step "scenarios match their generator" cases_current
+step "revision C's scenarios match its generator" make revc-cases-check
+step "revision C's scenarios against revisions C and B" revc_scenarios
 floorplan_check() {
   PLACED_DEF=build/pnr/5_stitch.def SCAN_DEF=build/pnr/2_scan.def RESULTS_DIR=build/pnr \
     openroad -no_init -exit scripts/check_floorplan.tcl

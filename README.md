@@ -38,7 +38,7 @@ Spare cells and routing margin in run C8:
 | Revision B | the same 1,872, untouched by the ECO | 174.3 um2, 1.60% of 10,901.8 um2 | 53.06% | (revision A's routes) |
 | Fast grade | the same 1,872 at the same places | 174.3 um2, 1.45% of 11,997.2 um2 | 56.63% | under one point: the stage's route ends clean, and a second route at the same reserve overflows by 2 tracks on M6 over rate memory 1 |
 
-What stays open, each written down in the records: the centre stages are not held by the floorplan (run P3); the routing margin is 0 points in revision A and under one point in the fast grade against the aim of 5 points, and revision A's first global route, before repair, ends with one track over at the rate record's rows (run R7); seven mutants survive that no test kills (tb/README.rst); the two reset sweeps are not among the bench check's runs and do not count at a release, because the design description holds at most twelve runs; the memories' figures rest on their typical-only views and are estimates; and revision C (the metal-only functional change) is not started.
+What stays open, each written down in the records: the centre stages are not held by the floorplan (run P3); the routing margin is 0 points in revision A and under one point in the fast grade against the aim of 5 points, and revision A's first global route, before repair, ends with one track over at the rate record's rows (run R7); seven mutants survive that no test kills (tb/README.rst); the two reset sweeps are not among the bench check's runs and do not count at a release, because the design description holds at most twelve runs; the memories' figures rest on their typical-only views and are estimates; and revision C (the metal-only functional change) has only its function sources: after the release commit, eco/ holds its patches to copies of the RTL, the reference model, the generator and the testbench, and tests/cases_revc its changed and new scenarios, which `make revc-sim T=NAME` plays on revision C's RTL and `make revc-sim-b T=NAME` on revision B's (rate_ring, reset_both_sweep and rate_off fail on B and pass on C; `make ci` checks both and that the scenarios match their generator). Its layout ECO, sign-off and hand-off are not started.
 
 | Target | Limit, revisions A and B | Revision A | Revision B | Limit, fast grade | Fast grade | Run |
 |---|---|---|---|---|---|---|
@@ -74,7 +74,8 @@ figures of all three configurations as the sign-off command recorded them.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's self-test, checks that the
-scenario files match their generator, runs the sign-off command's lock, design, bench, mutants
+scenario files (and revision C's) match their generator, plays revision C's changed scenarios on revision C's and
+revision B's RTL, runs the sign-off command's lock, design, bench, mutants
 and coverage checks, the fast grade's lock, design and bench checks, takes the design through synthesis, floorplan, scan flop swap, power grid,
 global placement and scan stitching, holds the placed design to the floorplan and scan targets,
 proves the placed netlist equal to the RTL, and runs the early sign-off on the placed design. It
@@ -103,10 +104,10 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; rtl/macros/ holds the memories' behavioural models |
 | tb/ | the self-checking scenario testbench, and the scan shift and reset benches |
-| tests/ | tests/cases (generated scenarios) and tests/gen (their generator and the model's self-test) |
+| tests/ | tests/cases (generated scenarios), tests/cases_revc (revision C's changed and new scenarios) and tests/gen (the generator and the model's self-test) |
 | model/ | the Python reference model and the Murphi protocol models |
 | constraints/ | one SDC for each mode, func and shift |
-| eco/ | revision B's changes to the constraints, as a patch |
+| eco/ | revision B's changes to the constraints, and revision C's changes to copies of the RTL, model, generator and testbench, as patches |
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, repair and ECO, fill, stream and hand-off scripts |
 | scripts/ | the landing and sign-off steps and the project's own checks |
 | signoff/ | the sign-off configurations of both revisions and the fast grade, and the locked limits |
