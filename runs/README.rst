@@ -320,6 +320,17 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 10,855 (A), 10,902 (B), 11,997 (fast)
      - `Release run of release 1.3 <c8_release.rst>`_
 
+   * - T1
+     - ffea23a (run C8's revision B)
+     - static timing of revision B at SS for revision C's patch points, and the spare clusters near them
+     - +491.3 from frag_rate (worst bit)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - `Timing ahead of revision C's patch <t1_revc_timing_first.rst>`_
+
 Stage positions
 ---------------
 
