@@ -23,7 +23,7 @@ Release 1.3. Revisions A and B at 1.0 GHz and the fast grade (idrija_cpr_fast, g
 What changed against release 1.2 (commit 7b30f56, run C7), and why:
 
 - Spare cells. A taped-out block changes later in metal only, so every layout now carries 144 clusters of spare gates (two inverters, two buffers, NAND2, NOR2, AND2, OR2, AO21, OA21, AO22, XOR2, all LVT, and a tie cell; no flop). A stage after global placement places them where the planned list doc/spares.csv puts them, on a 15 um grid that is twice as dense over the west band and the centre, holds them and marks them dont_touch; revision B's ECO and every repair leave them in place. The floorplan and scan check compares every layout's spares with the list (seen to fail with one spare removed or moved), and the hand-off carries each layout's own list (run S3, doc/specification.rst section "Spare cells").
-- Rate memories on a gcell boundary. Release 1.2's last global route ran one track short at rate memory 1's top edge, which lay inside a row of the global router's 0.57 um gcells and took part of its tracks. The rate memories now stand 4.32 um higher, with their top edge on a gcell boundary, and no pin moves. Both grades keep one reserve (25% on M2 to M5, 10% on M6 and M7), and `make route-margin` measures how much more the last global route takes (run R7).
+- Rate memories on a gcell boundary. Release 1.2's last global routes ended one track from overflow, and with the spare cells in, the fast grade's overflowed by two tracks at rate memory 1's top edge, which lay inside a row of the global router's 0.57 um gcells and took part of its tracks. The rate memories now stand 4.32 um higher, with their top edge on a gcell boundary, and no pin moves. Both grades keep one reserve (25% on M2 to M5, 10% on M6 and M7), and `make route-margin` measures how much more the last global route takes (run R7).
 - Centre stages. Holding the expander, the crossbar's C3 and C4 registers and the merge by placement regions cost setup and overflow in every form tried, since the placer's regions are fences that keep all other cells out (run P3). The stages are not held; the place stage reports each stage's median position and the runs table records them for each grade.
 - Smaller faults. Revision B's stamp hashes the sign-off SPEFs without their date line, so a later `signoff run --release` no longer makes `make revb` redo the ECO. The integration notes give the release run's view-session figures. The layout picture shows the cells coloured by unit with the spare clusters marked. The design checks report the spare cells and the final utilization. `make signoff` runs the fast grade's part beside revision A's and B's.
 - Mutant check. The sign-off command now proves mutant 20 within its CPU limit (5.2 and 5.8 s, run M2) and says that nothing fails under the pending row, so signoff/pending is removed; the project's own proof of mutant 20 stays in `make signoff`.
@@ -38,7 +38,7 @@ Spare cells and routing margin in run C8:
 | Revision B | the same 1,872, untouched by the ECO | 174.3 um2, 1.60% of 10,901.8 um2 | 53.06% | (revision A's routes) |
 | Fast grade | the same 1,872 at the same places | 174.3 um2, 1.45% of 11,997.2 um2 | 56.63% | under one point: the stage's route ends clean, and a second route at the same reserve overflows by 2 tracks on M6 over rate memory 1 |
 
-What stays open, each written down in the records: the centre stages are not held by the floorplan (run P3); the routing margin is 0 points in revision A and under one point in the fast grade against the aim of 5 points, and revision A's first global route, before repair, ends with one track over at the rate record's rows (run R7); seven mutants survive that no test kills (tb/README.rst); the two reset sweeps are not among the bench check's runs and do not count at a release, because the design description holds at most twelve runs; the memories' figures rest on their typical-only views and are estimates; and revision C (the metal-only functional change) has only its function sources: after the release commit, eco/ holds its patches to copies of the RTL, the reference model, the generator and the testbench, and tests/cases_revc its changed and new scenarios, which `make revc-sim T=NAME` plays on revision C's RTL and `make revc-sim-b T=NAME` on revision B's (rate_ring, reset_both_sweep and rate_off fail on B and pass on C; `make ci` checks both and that the scenarios match their generator). Its layout ECO, sign-off and hand-off are not started.
+What stays open, each written down in the records: the centre stages are not held by the floorplan (run P3); the routing margin is 0 points in revision A and under one point in the fast grade against the aim of 5 points, and revision A's first global route, before repair, ends with one track over at the rate record's rows (run R7); the setup margins at SS are +13.5 ps (revision A) and +9.2 ps (fast grade), 7 to 8 ps less than in release 1.2 with the same netlists (run C8); seven mutants survive that no test kills (tb/README.rst); the two reset sweeps are not among the bench check's runs and do not count at a release, because the design description holds at most twelve runs; the memories' figures rest on their typical-only views and are estimates; and revision C (the metal-only functional change) has only its function sources: after the release commit, eco/ holds its patches to copies of the RTL, the reference model, the generator and the testbench, and tests/cases_revc its changed and new scenarios, which `make revc-sim T=NAME` plays on revision C's RTL and `make revc-sim-b T=NAME` on revision B's (rate_ring, reset_both_sweep and rate_off fail on B and pass on C; `make ci` checks both and that the scenarios match their generator). Its layout ECO, sign-off and hand-off are not started.
 
 | Target | Limit, revisions A and B | Revision A | Revision B | Limit, fast grade | Fast grade | Run |
 |---|---|---|---|---|---|---|
