@@ -11,7 +11,7 @@ REVC_OVERRIDES := tests/cases_revc
 REVC_CASES := $(REVC_DIR)/cases
 REVC_GENERATED := $(REVC_DIR)/generated
 
-.PHONY: revc-sources revc-case-folder revc-model-test revc-cases revc-cases-check revc-sim revc-sim-b revc-sim-released
+.PHONY: revc revc-sources revc-case-folder revc-model-test revc-cases revc-cases-check revc-sim revc-sim-b revc-sim-released
 ifeq ($(GRADE),base)
 $(eval $(call stamp,revc_sources,$(REVC_SOURCES) $(REVC_PATCHES)))
 
@@ -89,7 +89,33 @@ revc-sim-b: $(REVC_DIR)/sources.done $(REVC_DIR)/cases.done
 # a released scenario of tests/cases, with the released testbench, on revision C's RTL
 revc-sim-released: $(REVC_DIR)/sources.done
 	$(call sim_scenario,$(REVC_RTL),$(BENCH),$(REVC_DIR)/sim/released)
+
+# revision C's layout
+# The metal-only ECO on revision B's final database: spare cells rewired, no cell added, removed,
+# moved or resized, the changed nets routed on M2 to M5. The mask comparison fails if a component
+# or a wire or via on M6 to M9 differs from revision B's.
+REVC_LAYOUT := $(REVC_DIR)/pnr
+$(eval $(call stamp,revc_eco,flow/revc_eco.tcl flow/settings.tcl tools/pnr_hooks.tcl doc/spares.csv $(REVB_DIR)/constraints/func.sdc))
+
+$(REVC_LAYOUT)/final.odb $(REVC_LAYOUT)/final.def $(REVC_LAYOUT)/final.v &: $(REVB_DIR)/final.odb $(BUILD)/stamps/revc_eco.sha
+	mkdir -p $(REVC_LAYOUT)/logs
+	$(PNR_ENV) RESULTS_DIR=$(REVC_LAYOUT) SDC_FILE=$(REVB_DIR)/constraints/func.sdc REVC_INPUT=$(REVB_DIR)/final.odb \
+		$(PNR) -exit flow/revc_eco.tcl > $(REVC_LAYOUT)/logs/revc_eco.log 2>&1 || { tail -n 30 $(REVC_LAYOUT)/logs/revc_eco.log; exit 1; }
+
+$(REVC_LAYOUT)/final.gds: $(REVC_LAYOUT)/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/gds.py $< $@ > $(REVC_LAYOUT)/logs/gds.log 2>&1 || { tail -n 20 $(REVC_LAYOUT)/logs/gds.log; exit 1; }
+	tail -n 3 $(REVC_LAYOUT)/logs/gds.log
+
+$(REVC_LAYOUT)/reports/masks.rpt: $(REVB_DIR)/final.def $(REVC_LAYOUT)/final.def scripts/mask_compare.py
+	$(PYTHON) scripts/mask_compare.py $(REVB_DIR)/final.def $(REVC_LAYOUT)/final.def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+revc: $(REVC_LAYOUT)/final.gds $(REVC_LAYOUT)/final.v $(REVC_LAYOUT)/reports/masks.rpt
+	cat $(REVC_LAYOUT)/reports/revc_eco.rpt $(REVC_LAYOUT)/reports/masks.rpt
 else
+revc:
+	@echo "make revc is the third stepping of the base grade"; exit 1
+
 revc-sources revc-case-folder revc-model-test revc-cases revc-cases-check revc-sim revc-sim-b revc-sim-released:
 	@echo "make $@ runs from the base grade, since the fast grade keeps release 1.3's function"; exit 1
 endif

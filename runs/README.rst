@@ -331,6 +331,17 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - not read
      - `Timing ahead of revision C's patch <t1_revc_timing_first.rst>`_
 
+   * - E3
+     - 71003a8 and the uncommitted revision C stage (run C8's revision B)
+     - revision C's metal-only ECO on revision B's final database, mask comparison
+     - +232.4 from frag_rate to ready_q (ECO's extraction)
+     - 0
+     - +91.3 through the kill net at FF
+     - (incremental)
+     - 0 router
+     - unchanged
+     - `First metal-only ECO of revision C <e3_revc_first_eco.rst>`_
+
 Stage positions
 ---------------
 
