@@ -57,7 +57,31 @@ They differ from the sign-off command's (revision B: setup +14.6 ps, hold +4.6 p
 +491.3 ps from frag_rate in run T1), so only their differences count: the patch costs 24 to 30 ps on
 the frag_rate paths and leaves the worst paths alone.
 
+Revision C's final netlist (build/revc/pnr/final.v) was then played in the four-state simulator,
+without timing, with the kit's cell models for each threshold flavour as the four-state reset check
+builds them, revision C's testbench and its scenario folder. This was a command run by hand, not a
+make target.
+
+.. list-table:: Final netlists in the simulator
+   :header-rows: 1
+
+   * - Scenario
+     - Revision C's netlist
+     - Revision B's netlist
+   * - rate_off
+     - BENCH PASS (frag_ready spacing checked after 449 beats)
+     - fails: tile 2 drain beat 0, pixel (12, 0) is 71544fb2, expected 3c3c3c3c
+   * - rate_ring
+     - BENCH PASS
+     - fails: tile 70 drain beat 230, pixel (32, 57) is 06388f94, expected 5f9736c0
+   * - reset_both_sweep
+     - BENCH PASS
+     - not run
+   * - workload
+     - BENCH PASS
+     - not run
+
 Not done here: a proof that revision C's netlist equals the patched RTL's, or equals revision B's
-where the kill term is false; a simulation of the netlist; the sign-off of revision C, its
+where the kill term is false; the other scenarios on the netlist; the sign-off of revision C, its
 configuration and frozen table; extraction and timing at TT; and the hand-off. Nothing of this
 run is signed off.
