@@ -36,6 +36,15 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth_$(SLOTS).sha
 	$(SYNTH) tools/synth.tcl $(SYNTH_OPTIONS) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
 
+# revision C's reference netlist, from the patched RTL copy of flow/revc.mk
+REVC_SYNTH_DIR = $(BUILD)/revc/synth
+
+$(REVC_SYNTH_DIR)/$(TOP).v: $(BUILD)/revc/sources.done $(BUILD)/stamps/synth_$(SLOTS).sha
+	mkdir -p $(REVC_SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(subst out=$(BUILD)/synth,out=$(REVC_SYNTH_DIR),$(SYNTH_OPTIONS)) $(addprefix $(BUILD)/revc/,$(RTL_FILES)) \
+		> $(REVC_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(REVC_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(REVC_SYNTH_DIR)/synth.log
+
 # equivalence
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real
 # $(BUILD)/equiv with its inputs in $(BUILD)/equiv/in. scan outputs are taken off both sides, since the
