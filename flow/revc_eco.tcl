@@ -80,7 +80,9 @@ foreach {role bit} {rate_enable 1 mode0 2 mode1 3 mode2 4} {
 }
 lassign [nearest_cluster [centre $flop] {}] decode_cluster decode_distance
 
-# each frag_rate port drives one input cell at the west edge, and the gate goes ahead of it
+# each frag_rate port drives one input cell at the west edge, whose output net runs to the logic
+# on wires up to M7. That net keeps its wires: a spare buffer takes the port, since a port must
+# meet a buffer first, and the gate sits between it and the input cell.
 set inputs {}
 foreach bit {0 1 2 3 4 5 6 7} {
   set net [[$block findBTerm "frag_rate\[$bit\]"] getNet]
@@ -98,6 +100,15 @@ foreach bit {0 1 2 3 4 5 6 7} {
 set input_point [centre [[lindex $inputs 2] getInst]]
 lassign [nearest_cluster $input_point [list $decode_cluster]] gate_cluster(0) gate_distance(0)
 lassign [nearest_cluster $input_point [list $decode_cluster $gate_cluster(0)]] gate_cluster(1) gate_distance(1)
+lassign [nearest_cluster $input_point [list $decode_cluster $gate_cluster(0) $gate_cluster(1)]] buffer_cluster(0) buffer_distance(0)
+lassign [nearest_cluster $input_point [list $decode_cluster $gate_cluster(0) $gate_cluster(1) $buffer_cluster(0)]] \
+  buffer_cluster(1) buffer_distance(1)
+
+# the port buffers: BUFx2 and BUFx4 of the gate clusters and of the next two
+set port_buffers {}
+foreach cluster [list $gate_cluster(0) $gate_cluster(1) $buffer_cluster(0) $buffer_cluster(1)] {
+  lappend port_buffers [spare $cluster buf2] [spare $cluster buf4]
+}
 
 # a cluster gives four AND functions: AND2, AO21 with B on the tie, OA21 with A2 on the tie and
 # AO22 with B1 and B2 on the tie
@@ -107,8 +118,8 @@ foreach side {0 1} {
   lappend and_gates [list [spare $cluster and2] A B] [list [spare $cluster ao21] A1 A2] \
     [list [spare $cluster oa21] A1 B] [list [spare $cluster ao22] A1 A2]
 }
-set used [concat [lmap gate $and_gates {lindex $gate 0}] \
-  [list [spare $decode_cluster and2] [spare $decode_cluster xor2] [spare $decode_cluster nand2]]]
+set used [concat [lmap gate $and_gates {lindex $gate 0}] $port_buffers [list [spare $decode_cluster and2] \
+  [spare $decode_cluster xor2] [spare $decode_cluster nand2] [spare $decode_cluster buf4]]]
 
 # rewiring
 # The spares are dont_touch, which also bars connecting their pins, so the used cells and their
@@ -145,6 +156,7 @@ proc new_net {name} {
 
 set enable_off [new_net revc_rate_image_off]
 set mode_odd [new_net revc_mode_odd]
+set decoded_kill_n [new_net revc_rate_kill_n_decoded]
 set kill_n [new_net revc_rate_kill_n]
 set gate [spare $decode_cluster and2]
 rewire $gate A $inverted(rate_enable)
@@ -157,13 +169,50 @@ rewire $gate Y $mode_odd
 set gate [spare $decode_cluster nand2]
 rewire $gate A $enable_off
 rewire $gate B $mode_odd
-rewire $gate Y $kill_n
+rewire $gate Y $decoded_kill_n
+
+# the inverted kill runs some 95 um to the west edge on M2 to M4, whose resistance slows its edge
+# past the 100 ps limit (run E3), so BUFx4 repeaters of the clusters nearest a third and two thirds
+# of the way carry it
+set gate [spare $decode_cluster buf4]
+rewire $gate A $decoded_kill_n
+set stage_net [new_net revc_rate_kill_n_0]
+rewire $gate Y $stage_net
+lassign [centre $gate] start_x start_y
+lassign $input_point end_x end_y
+set repeater_clusters {}
+foreach share {0.33 0.67} {
+  set point [list [expr {round($start_x + $share * ($end_x - $start_x))}] [expr {round($start_y + $share * ($end_y - $start_y))}]]
+  lassign [nearest_cluster $point [concat [list $decode_cluster $gate_cluster(0) $gate_cluster(1) $buffer_cluster(0) \
+    $buffer_cluster(1)] $repeater_clusters]] cluster distance
+  lappend repeater_clusters $cluster
+  set gate [spare $cluster buf4]
+  lappend used $gate
+  $gate setDoNotTouch 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set tie_nets [[$iterm getNet] getName] [$iterm getNet]
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  rewire $gate A $stage_net
+  if {$share > 0.5} {
+    set stage_net $kill_n
+  } else {
+    set stage_net [new_net revc_rate_kill_n_1]
+  }
+  rewire $gate Y $stage_net
+}
 
 set index 0
 foreach {bit port_net load} $inputs {
   lassign [lindex $and_gates $index] gate pin_a pin_b
+  set buffered [new_net revc_frag_rate_in_$bit]
   set gated [new_net revc_frag_rate_$bit]
-  rewire $gate $pin_a $port_net
+  set buffer [lindex $port_buffers $index]
+  rewire $buffer A $port_net
+  rewire $buffer Y $buffered
+  rewire $gate $pin_a $buffered
   rewire $gate $pin_b $kill_n
   rewire $gate Y $gated
   rewire [$load getInst] [[$load getMTerm] getName] $gated
@@ -177,16 +226,17 @@ dict for {name net} $tie_nets {
 }
 
 # routing
-# Only the touched nets lose their wires, and they are routed on M2 to M5 so that M6 to M9 and
-# their vias stay as revision B has them. The router may still move a neighbour's wires on those
-# layers; the mask comparison lists every net that changed.
+# Only the touched nets lose their wires, and they are routed on M2 to M4. The router also moves
+# neighbours' wires where the new ones cross them, and with M5 open it moved a neighbour's M6
+# wires too (run E3). M6 to M9 and their vias stay as revision B has them, which the mask comparison
+# checks, and it lists every net that changed.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-set_routing_layers -signal M2-M5
+set_routing_layers -signal M2-M4
 global_route -end_incremental -congestion_report_file $reports_dir/revc_congestion.rpt
 detailed_route -output_drc $reports_dir/revc_drc.rpt -verbose 1
 set markers 0
@@ -210,10 +260,12 @@ write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $results_d
 # figures
 flow_extract $platform_dir/rcx_patterns.rules
 set report [open $reports_dir/revc_eco.rpt w]
-puts $report "decode (AND2, XOR2, NAND2) in cluster $decode_cluster, [format %.1f $decode_distance] um from u_cfg_rx.applied_q"
+puts $report "decode (AND2, XOR2, NAND2, BUFx4) in cluster $decode_cluster, [format %.1f $decode_distance] um from u_cfg_rx.applied_q"
 foreach side {0 1} {
-  puts $report "AND functions on frag_rate in cluster $gate_cluster($side), [format %.1f $gate_distance($side)] um from the input cells"
+  puts $report "AND functions ahead of the frag_rate input cells in cluster $gate_cluster($side), [format %.1f $gate_distance($side)] um from them"
+  puts $report "port buffers in cluster $buffer_cluster($side), [format %.1f $buffer_distance($side)] um from them, and in the gate clusters"
 }
+puts $report "repeaters on the inverted kill in clusters [join $repeater_clusters {, }]"
 puts $report "spare cells used: [llength $used]; nets routed again: [dict size $touched]"
 foreach {group pattern} {ready_q {u_frag_in.ready_q*} wait_q {u_frag_in.wait_q*} c0_q {u_frag_in.c0_q*}} {
   set pins [get_pins -of_objects [get_cells $pattern] -filter "direction == input"]

@@ -332,14 +332,14 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - `Timing ahead of revision C's patch <t1_revc_timing_first.rst>`_
 
    * - E3
-     - 71003a8 and the uncommitted revision C stage (run C8's revision B)
-     - revision C's metal-only ECO on revision B's final database, mask comparison
-     - +232.4 from frag_rate to ready_q (ECO's extraction)
+     - ce12969 and the revision C stage of the next commit (run C8's revision B)
+     - revision C's metal-only ECO on revision B's final database, mask comparison, sign-off of revision C (all but the record)
+     - +16.0 (sign-off)
      - 0
-     - +91.3 through the kill net at FF
+     - +5.0 at FF (10 ps)
      - (incremental)
-     - 0 router
-     - unchanged
+     - 0 router, 0 in drc
+     - 10,902 (unchanged)
      - `First metal-only ECO of revision C <e3_revc_first_eco.rst>`_
 
 Stage positions

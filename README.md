@@ -38,7 +38,7 @@ Spare cells and routing margin in run C8:
 | Revision B | the same 1,872, untouched by the ECO | 174.3 um2, 1.60% of 10,901.8 um2 | 53.06% | (revision A's routes) |
 | Fast grade | the same 1,872 at the same places | 174.3 um2, 1.45% of 11,997.2 um2 | 56.63% | under one point: the stage's route ends clean, and a second route at the same reserve overflows by 2 tracks on M6 over rate memory 1 |
 
-What stays open, each written down in the records: the centre stages are not held by the floorplan (run P3); the routing margin is 0 points in revision A and under one point in the fast grade against the aim of 5 points, and revision A's first global route, before repair, ends with one track over at the rate record's rows (run R7); the setup margins at SS are +13.5 ps (revision A) and +9.2 ps (fast grade), 7 to 8 ps less than in release 1.2 with the same netlists (run C8); seven mutants survive that no test kills (tb/README.rst); the two reset sweeps are not among the bench check's runs and do not count at a release, because the design description holds at most twelve runs; the memories' figures rest on their typical-only views and are estimates; and revision C (the metal-only functional change) has only its function sources: after the release commit, eco/ holds its patches to copies of the RTL, the reference model, the generator and the testbench, and tests/cases_revc its changed and new scenarios, which `make revc-sim T=NAME` plays on revision C's RTL and `make revc-sim-b T=NAME` on revision B's (rate_ring, reset_both_sweep and rate_off fail on B and pass on C; `make ci` checks both and that the scenarios match their generator). A first metal-only ECO (`make revc`, flow/revc_eco.tcl) rewires 11 spare cells of clusters 001, 064 and 070 on revision B's final database in 24 s, routes the 26 touched nets on M2 to M5 with no router marker, and changes no component and no wire or via on M6 to M9 (scripts/mask_compare.py, run E3); its final netlist passes rate_off, rate_ring, reset_both_sweep and workload in the simulator, where revision B's fails the first two, but is not yet proved equal, and revision C's sign-off configuration, own equivalence and hand-off are not started.
+What stays open, each written down in the records: the centre stages are not held by the floorplan (run P3); the routing margin is 0 points in revision A and under one point in the fast grade against the aim of 5 points, and revision A's first global route, before repair, ends with one track over at the rate record's rows (run R7); the setup margins at SS are +13.5 ps (revision A) and +9.2 ps (fast grade), 7 to 8 ps less than in release 1.2 with the same netlists (run C8); seven mutants survive that no test kills (tb/README.rst); the two reset sweeps are not among the bench check's runs and do not count at a release, because the design description holds at most twelve runs; the memories' figures rest on their typical-only views and are estimates; and revision C (the metal-only functional change) has only its function sources: after the release commit, eco/ holds its patches to copies of the RTL, the reference model, the generator and the testbench, and tests/cases_revc its changed and new scenarios, which `make revc-sim T=NAME` plays on revision C's RTL and `make revc-sim-b T=NAME` on revision B's (rate_ring, reset_both_sweep and rate_off fail on B and pass on C; `make ci` checks both and that the scenarios match their generator). A first metal-only ECO (`make revc`, flow/revc_eco.tcl) rewires 22 spare cells on revision B's final database in under 30 s, routes the 41 touched nets on M2 to M4 with no router marker, and changes no component and no wire or via on M6 to M9 (scripts/mask_compare.py, run E3). `signoff run signoff/idrija_cpr_revc.toml` on it passed 29 checks (frozen with the base layers and V5 to M9, equivalence with the patched RTL's netlist, LVS, DRC, electrical, bench, mutants, gate simulation) and failed only the record check, since runs/signoff.csv has no row for revision C yet; the own proof of C against B, the own checks, the hand-off and the release are not started.
 
 | Target | Limit, revisions A and B | Revision A | Revision B | Limit, fast grade | Fast grade | Run |
 |---|---|---|---|---|---|---|
