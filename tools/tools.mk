@@ -112,11 +112,13 @@ sim:
 	$(call sim_scenario,$(RTL_FILES),$(BENCH),$(BUILD)/sim)
 
 # reset check: four-state simulation of the synthesized netlist from X
+# another netlist, such as revision C's reference, takes a RESET_X_DIR of its own
 RESET_X_NETLIST ?= $(BUILD)/synth/$(TOP).v
+RESET_X_DIR ?= $(BUILD)/dft/reset_x
 
 .PHONY: reset-x-check
 reset-x-check: $(RESET_X_NETLIST)
-	SIM="$(SIM) $(SIM_OPTIONS) -nospecify" RESET_X_DIR=$(BUILD)/dft/reset_x bash scripts/reset_x_check.sh $(RESET_X_NETLIST)
+	SIM="$(SIM) $(SIM_OPTIONS) -nospecify" RESET_X_DIR=$(RESET_X_DIR) bash scripts/reset_x_check.sh $(RESET_X_NETLIST)
 
 # revision B against revision A, netlist to netlist, register by register; the ECO adds and resizes
 # buffers only, so every register pairs with its namesake and scan_en is held at 0
@@ -133,3 +135,25 @@ equiv-revb: $(EQUIV_REVA_NETLIST) $(EQUIV_REVB_NETLIST)
 		$(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --paired --clock gpu_clk --clock cfg_clk \
 		--const scan_en=0 --report report.json --log eqcheck.log --threads 4 --wall 1800 > run.log 2>&1; \
 		status=$$?; tail -n 3 run.log; exit $$status; }
+
+# revision C against revision B wherever the kill term is false: revision B's final netlist with the
+# draw rate an x while the applied RATE_ENABLE and COMBINE.MODE give the kill term, the golden's x a
+# don't-care, registers paired. EQUIV_REVC_BAD=1 checks a copy of revision C whose decode leaves out
+# MODE[2], so that the kill term also takes modes 5 and 6, and must fail.
+EQUIV_REVC_NETLIST ?= $(BUILD)/revc/pnr/final.v
+EQUIV_REVC_DIR = $(BUILD)/equiv_revc$(if $(filter 1,$(EQUIV_REVC_BAD)),_bad)
+
+.PHONY: equiv-revc
+equiv-revc: $(EQUIV_REVB_NETLIST) $(EQUIV_REVC_NETLIST) scripts/revc_care_golden.py tools/eqcheck_revc.yaml
+	rm -rf $(EQUIV_REVC_DIR)
+	mkdir -p $(EQUIV_REVC_DIR)/in
+	$(PYTHON) scripts/revc_care_golden.py $(EQUIV_REVB_NETLIST) $(EQUIV_REVC_DIR)/in/revb_care.v
+ifeq ($(EQUIV_REVC_BAD),1)
+	perl -0pe 's/(spare_001_and2\s*\(\.A\((\w+)\),\s*\.B\()\w+\)/$$1$$2)/ or die "no decode AND in the netlist\n"' \
+		$(EQUIV_REVC_NETLIST) > $(EQUIV_REVC_DIR)/in/revc.v
+	! cmp -s $(EQUIV_REVC_NETLIST) $(EQUIV_REVC_DIR)/in/revc.v
+else
+	cp $(EQUIV_REVC_NETLIST) $(EQUIV_REVC_DIR)/in/revc.v
+endif
+	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck_revc.yaml > $(EQUIV_REVC_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_REVC_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -n 3 run.log; exit $$status; }
