@@ -75,7 +75,8 @@ help:
 	@echo "make final       clock tree, routing, repair, fill and GDS"
 	@echo "make revb        revision B: the constraint patch and the ECO on revision A's final database, to GDS"
 	@echo "make signoff     everything to GDS, then the sign-off command and the own checks"
-	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics and constraints of both revisions, or of the fast grade"
+	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics, constraints, pin and spare lists of revisions A and B, or of the fast grade"
+	@echo "make handoff-revc  the same views of revision C, with the spare cells its ECO used marked, after its sign-off"
 	@echo "make revc-sources | revc-sim T=NAME | revc-sim-b T=NAME | revc-cases-check  revision C's patched sources and scenarios"
 	@echo "GRADE=fast       any flow target for the fast grade (gpu_clk 0.9 ns) in build/fast; make GRADE=fast final"
 

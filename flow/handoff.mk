@@ -1,4 +1,4 @@
-# hand-off views of revisions A and B, or of the fast grade
+# hand-off views of revisions A, B and C, or of the fast grade
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -23,6 +23,18 @@ HANDOFF_EXTERNAL_revb := $(addprefix $(HANDOFF_LAYOUT_revb).,odb v gds) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_revb)/$(mode).sdc)
 HANDOFF_SOURCE_revb := the ECO and its sign-off
 
+# Revision C is the metal-only ECO on revision B's layout. It keeps revision B's constraint
+# copies, and names the spare cells it took.
+HANDOFF_NAME_revc := revision C
+HANDOFF_LAYOUT_revc := $(BUILD)/revc/pnr/final
+HANDOFF_SPEF_revc := $(BUILD)/signoff/$(TOP)-revc/parasitics
+HANDOFF_SDC_revc := $(BUILD)/revb/constraints
+HANDOFF_SPARES_USED_revc := $(BUILD)/revc/pnr/spares_used.txt
+HANDOFF_EXTERNAL_revc := $(addprefix $(HANDOFF_LAYOUT_revc).,odb v gds) $(HANDOFF_SPARES_USED_revc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_revc)/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_revc)/$(mode).sdc)
+HANDOFF_SOURCE_revc := make revc and its sign-off
+
 # The fast grade is a layout of its own in build/fast, which the sign-off extracts under its
 # level's name.
 HANDOFF_NAME_fast := the fast grade
@@ -32,8 +44,9 @@ HANDOFF_SDC_fast := $(SDC_DIR)
 HANDOFF_EXTERNAL_fast := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_fast)/$(corner).spef)
 HANDOFF_SOURCE_fast := signoff run $(SIGNOFF_CONFIG)
 
+# revision C's views are made by make handoff-revc alone, after its sign-off
 ifeq ($(GRADE),base)
-HANDOFF_REVISIONS := reva revb
+HANDOFF_REVISIONS := reva revb revc
 else
 HANDOFF_REVISIONS := fast
 endif
@@ -142,12 +155,13 @@ $(HANDOFF_DIR)/$(1)/reports/pins.rpt: $(HANDOFF_DIR)/$(1)/pins.csv doc/pins.csv 
 
 # spare list
 # Each revision delivers its spare cells where its own final layout holds them, and the layout must
-# hold every cell of the committed doc/spares.csv with the same master.
+# hold every cell of the committed doc/spares.csv with the same master. The used column marks the
+# cells that a metal-only ECO took, which must be exactly those with an input off their tie cell.
 $(HANDOFF_DIR)/$(1)/spares.csv $(HANDOFF_DIR)/$(1)/reports/spares.rpt &: doc/spares.csv $(HANDOFF_LAYOUT_$(1)).odb \
-		$(call handoff_spef,$(1)) $(BUILD)/stamps/handoff_spares.sha
+		$(HANDOFF_SPARES_USED_$(1)) $(call handoff_spef,$(1)) $(BUILD)/stamps/handoff_spares.sha
 	@mkdir -p $(HANDOFF_DIR)/$(1)/reports $(HANDOFF_DIR)/$(1)/logs
 	$(HANDOFF_ENV) LAYOUT=$(HANDOFF_LAYOUT_$(1)).odb SPARE_LIST=$(HANDOFF_DIR)/$(1)/spares.csv SPARE_REFERENCE=doc/spares.csv \
-		$(PNR) -exit flow/handoff_spares.tcl > $(HANDOFF_DIR)/$(1)/logs/spares.log 2>&1 \
+		SPARES_USED=$(HANDOFF_SPARES_USED_$(1)) $(PNR) -exit flow/handoff_spares.tcl > $(HANDOFF_DIR)/$(1)/logs/spares.log 2>&1 \
 		|| { grep -E '^FAIL|^spares|^Error|ERROR' $(HANDOFF_DIR)/$(1)/logs/spares.log; rm -f $(HANDOFF_DIR)/$(1)/spares.csv; exit 1; }
 	grep -E '^spares' $(HANDOFF_DIR)/$(1)/logs/spares.log > $(HANDOFF_DIR)/$(1)/reports/spares.rpt
 
@@ -225,6 +239,12 @@ $(HANDOFF_DIR)/revb/reports/abstract_diff.rpt: $(HANDOFF_DIR)/reva/$(TOP).lef $(
 		|| { echo "the abstracts of revisions A and B differ, see $@.failed"; mv $@ $@.failed; exit 1; }
 	echo "the abstracts of revisions A and B are the same" >> $@
 handoff-revb: $(HANDOFF_DIR)/revb/reports/abstract_diff.rpt
+
+$(HANDOFF_DIR)/revc/reports/abstract_diff.rpt: $(HANDOFF_DIR)/revb/$(TOP).lef $(HANDOFF_DIR)/revc/$(TOP).lef
+	diff <(tail -n +2 $(HANDOFF_DIR)/revb/$(TOP).lef) <(tail -n +2 $(HANDOFF_DIR)/revc/$(TOP).lef) > $@ \
+		|| { echo "the abstracts of revisions B and C differ, see $@.failed"; mv $@ $@.failed; exit 1; }
+	echo "the abstracts of revisions B and C are the same" >> $@
+handoff-revc: $(HANDOFF_DIR)/revc/reports/abstract_diff.rpt
 else
 # The fast grade is a drop-in for revision A, so its outline and every pin of its abstract,
 # with direction, layer and shapes, must be those of revision A's hand-off.

@@ -92,12 +92,13 @@ revc-sim-released: $(REVC_DIR)/sources.done
 
 # revision C's layout
 # The metal-only ECO on revision B's final database: spare cells rewired, no cell added, removed,
-# moved or resized, the changed nets routed on M2 to M5. The mask comparison fails if a component
+# moved or resized, the changed nets routed on M2 to M4. The mask comparison fails if a component
 # or a wire or via on M6 to M9 differs from revision B's.
+# spares_used.txt names the spare cells that the ECO took, one a line.
 REVC_LAYOUT := $(REVC_DIR)/pnr
 $(eval $(call stamp,revc_eco,flow/revc_eco.tcl flow/settings.tcl tools/pnr_hooks.tcl doc/spares.csv $(REVB_DIR)/constraints/func.sdc))
 
-$(REVC_LAYOUT)/final.odb $(REVC_LAYOUT)/final.def $(REVC_LAYOUT)/final.v &: $(REVB_DIR)/final.odb $(BUILD)/stamps/revc_eco.sha
+$(REVC_LAYOUT)/final.odb $(REVC_LAYOUT)/final.def $(REVC_LAYOUT)/final.v $(REVC_LAYOUT)/spares_used.txt &: $(REVB_DIR)/final.odb $(BUILD)/stamps/revc_eco.sha
 	mkdir -p $(REVC_LAYOUT)/logs
 	$(PNR_ENV) RESULTS_DIR=$(REVC_LAYOUT) SDC_FILE=$(REVB_DIR)/constraints/func.sdc REVC_INPUT=$(REVB_DIR)/final.odb \
 		$(PNR) -exit flow/revc_eco.tcl > $(REVC_LAYOUT)/logs/revc_eco.log 2>&1 || { tail -n 30 $(REVC_LAYOUT)/logs/revc_eco.log; exit 1; }

@@ -257,6 +257,11 @@ write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_cells] $results_dir/final.v
 
+# spare cells taken, for the floorplan check and the hand-off's spare list
+set handle [open $results_dir/spares_used.txt w]
+puts $handle [join [lsort [lmap inst $used {$inst getName}]] \n]
+close $handle
+
 # figures
 flow_extract $platform_dir/rcx_patterns.rules
 set report [open $reports_dir/revc_eco.rpt w]

@@ -4,6 +4,7 @@ set placed_def [flow_setting PLACED_DEF $results_dir/4_place.def]
 set pin_list [flow_setting PIN_LIST doc/pins.csv]
 set scan_def [flow_setting SCAN_DEF $results_dir/2_scan.def]
 set spare_list [flow_setting SPARE_LIST doc/spares.csv]
+set spares_used [flow_setting SPARES_USED ""]
 
 # targets of the specification
 set target_die {164.16 196.29}
@@ -44,7 +45,7 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-foreach file [list $placed_def $scan_def $pin_list $spare_list] {
+foreach file [concat [list $placed_def $scan_def $pin_list $spare_list] $spares_used] {
   if {![file readable $file]} {
     puts "FAIL cannot read $file"
     exit 1
@@ -673,7 +674,8 @@ if {$tied_low > 0} {
 
 # spare cells: each cell of the list present with its master, held within spare_tolerance of
 # its planned place, inputs on its own cluster's tie cell alone, output open, and no other
-# cell named as a spare
+# cell named as a spare. A cell that a metal-only ECO took (SPARES_USED names a file of them,
+# one a line) must instead have left the tie cell with at least one input.
 set before $failures
 set listed [dict create]
 set clusters [dict create]
@@ -686,6 +688,27 @@ foreach line [lrange $lines 2 end] {
 }
 if {[dict size $listed] == 0} {
   fail "spares: $spare_list lists no cell"
+}
+
+set used [dict create]
+if {$spares_used ne ""} {
+  set handle [open $spares_used]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    if {[dict exists $used $name]} {
+      fail "spares: $name is named twice in $spares_used"
+    } elseif {![dict exists $listed $name]} {
+      fail "spares: $name of $spares_used is not in $spare_list"
+    } elseif {[string match *_tie $name]} {
+      fail "spares: $name of $spares_used is a tie cell"
+    }
+    dict set used $name 1
+  }
+  close $handle
+  if {[dict size $used] == 0} {
+    fail "spares: $spares_used names no cell"
+  }
 }
 set worst_distance 0.0
 dict for {name entry} $listed {
@@ -709,6 +732,30 @@ dict for {name entry} $listed {
   }
   set members [dict get $clusters $cluster]
   set tie_name [lsearch -inline $members *_tie]
+
+  # used cells: at least one input off the tie cell
+  if {[dict exists $used $name]} {
+    set off_tie 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      set drivers {}
+      if {[$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [[$other getInst] getName]
+          }
+        }
+      }
+      if {$drivers ne [list $tie_name]} {
+        incr off_tie
+      }
+    }
+    if {$off_tie == 0} {
+      fail "spares: $name is named in $spares_used, but its inputs are all on the tie cell $tie_name"
+    }
+    continue
+  }
+
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
@@ -737,9 +784,11 @@ dict for {name entry} $listed {
       if {$name ne $tie_name && [llength $others] > 0} {
         fail "spares: output [$iterm getName] is not open but drives [lindex $others 0]"
       }
-      foreach other $others {
-        if {$other ni $members} {
-          fail "spares: the tie cell $name drives $other outside its cluster"
+      if {$name eq $tie_name} {
+        foreach other $others {
+          if {$other ni $members} {
+            fail "spares: the tie cell $name drives $other outside its cluster"
+          }
         }
       }
     }
@@ -758,8 +807,10 @@ foreach inst [$block getInsts] {
 if {$unlisted > 5} {
   fail "spares: [expr {$unlisted - 5}] more cells named as spares are not in $spare_list"
 }
-if {$failures == $before} {
+if {$failures == $before && [dict size $used] == 0} {
   pass "spares: [dict size $listed] cells in [dict size $clusters] clusters as $spare_list plans them, at most [format %.2f $worst_distance] um away, inputs on their own tie cells, outputs open, so off the clock trees and scan chains"
+} elseif {$failures == $before} {
+  pass "spares: [dict size $listed] cells in [dict size $clusters] clusters as $spare_list plans them, at most [format %.2f $worst_distance] um away, the [dict size $used] of $spares_used rewired, every other on its own tie cell with its output open"
 }
 
 if {$failures > 0} {
