@@ -51,6 +51,12 @@ revc_scenarios() {
   return $status
 }
 
+# revision C's design description reads the patched copies
+revc_bench() {
+  make revc-sources > build/ci/revc_sources.log 2>&1 || { cat build/ci/revc_sources.log; return 1; }
+  signoff_verdict build/ci/bench_revc.log signoff/idrija_cpr_revc.toml --only lock,design,bench --out build/signoff/ci_bench_revc -j "$threads"
+}
+
 mkdir -p build/ci
 
 step "reference model self-test" python3 tests/gen/test_ref.py
@@ -64,6 +70,7 @@ floorplan_check() {
 
 step "sign-off lock, design, bench, mutants, coverage" signoff_verdict build/ci/bench.log signoff/idrija_cpr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench -j "$threads"
 step "sign-off lock, design, bench, fast grade" signoff_verdict build/ci/bench_fast.log signoff/idrija_cpr_fast.toml --only lock,design,bench --out build/signoff/ci_bench_fast -j "$threads"
+step "sign-off lock, design, bench, revision C" revc_bench
 step "flow to global placement and scan stitching" make stitch THREADS="$threads"
 step "floorplan and scan check" floorplan_check
 step "equivalence of the placed netlist" make equiv EQUIV_NETLIST=build/pnr/5_stitch.v

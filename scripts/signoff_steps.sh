@@ -1,32 +1,43 @@
 #!/usr/bin/env bash
 # the whole sign-off: the command and the project's own checks on revision A, the ECO to revision
 # B and the same on it, and their hand-off views, with the fast grade's flow and checks beside them
-# in build/fast. With an argument (base or fast) only that part runs.
+# in build/fast, and revision C's ECO on revision B with its checks once revision B is built. With
+# an argument (base, fast or revc) only that part runs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 part=${1:-all}
 if [ "$part" = all ]; then
   mkdir -p build/checks
-  rm -f build/checks/reva_handoff.done build/checks/base_steps.result build/checks/fast_steps.result
+  rm -f build/checks/*.done build/checks/*_steps.result build/checks/signoff_slot.*
   SIGNOFF_PARTS=all bash "$0" fast > build/checks/fast_steps.log 2>&1 &
   fast_pid=$!
+  SIGNOFF_PARTS=all bash "$0" revc > build/checks/revc_steps.log 2>&1 &
+  revc_pid=$!
   SIGNOFF_PARTS=all bash "$0" base
-  base_status=$?
-  wait "$fast_pid"
-  fast_status=$?
-  echo
-  echo "=== fast grade's part (build/checks/fast_steps.log)"
-  grep -E '^(===|failed:|signoff:)' build/checks/fast_steps.log
-  read -r base_passed base_failed < <(grep -E '^signoff: ' build/checks/base_steps.result | sed -E 's/signoff: ([0-9]+) passed, ([0-9]+) failed/\1 \2/')
-  read -r fast_passed fast_failed < <(grep -E '^signoff: ' build/checks/fast_steps.result 2>/dev/null | sed -E 's/signoff: ([0-9]+) passed, ([0-9]+) failed/\1 \2/')
-  if [ -z "${fast_passed:-}" ]; then
-    echo "the fast grade's part left no result"
-    fast_passed=0
-    fast_failed=1
-  fi
-  echo "signoff: $((base_passed + fast_passed)) passed, $((base_failed + fast_failed)) failed"
-  [ "$base_status" -eq 0 ] && [ "$fast_status" -eq 0 ] && [ $((base_failed + fast_failed)) -eq 0 ]
+  status=$?
+  wait "$fast_pid" || status=1
+  wait "$revc_pid" || status=1
+  total_passed=0
+  total_failed=0
+  for other in fast revc; do
+    echo
+    echo "=== part $other (build/checks/${other}_steps.log)"
+    grep -E '^(===|failed:|signoff:)' build/checks/${other}_steps.log
+  done
+  for result in base fast revc; do
+    read -r passed failed < <(grep -E '^signoff: ' build/checks/${result}_steps.result 2>/dev/null | sed -E 's/signoff: ([0-9]+) passed, ([0-9]+) failed/\1 \2/')
+    if [ -z "${passed:-}" ]; then
+      echo "part $result left no result"
+      passed=0
+      failed=1
+    fi
+    total_passed=$((total_passed + passed))
+    total_failed=$((total_failed + failed))
+    unset passed failed
+  done
+  echo "signoff: $total_passed passed, $total_failed failed"
+  [ "$status" -eq 0 ] && [ "$total_failed" -eq 0 ]
   exit
 fi
 
@@ -39,6 +50,8 @@ if [ "${RECORD:-0}" = 1 ]; then
 fi
 pnr=build/pnr
 fast=build/fast/pnr
+revc=build/revc/pnr
+REVC_REFERENCE=build/revc/synth/idrija_cpr.v
 passed=0
 failed=0
 failures=()
@@ -58,18 +71,42 @@ step() {
   fi
 }
 
+# at most two sign-off runs at once, since each takes close to half the memory
 signoff_verdict() {
   local log=$1
   shift
+  local lock slot
+  while true; do
+    for slot in 1 2; do
+      exec {lock}> build/checks/signoff_slot.$slot
+      flock -n "$lock" && break 2
+      exec {lock}>&-
+    done
+    sleep 30
+  done
   signoff run "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
+  exec {lock}>&-
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' "$log"
+}
+
+# waits for a file that another part writes, or for that part's end
+wait_for() {
+  local marker=$1 result=$2
+  while [ "${SIGNOFF_PARTS:-}" = all ] && [ ! -e "$marker" ] && [ ! -e "$result" ]; do
+    sleep 30
+  done
 }
 
 # a layout's folder, then the folder of its scan netlist and its grade if not revision A's
 floorplan_check() {
   GRADE=${3:-base} PLACED_DEF=$1/final.def SCAN_DEF=${2:-$pnr}/2_scan.def RESULTS_DIR=$1 \
     openroad -no_init -exit scripts/check_floorplan.tcl
+}
+
+# revision C's spare cells that its ECO uses are connected, every other one as placed
+revc_floorplan_check() {
+  SPARES_USED=$revc/spares_used.txt floorplan_check $revc
 }
 
 design_checks() {
@@ -80,7 +117,8 @@ design_checks() {
 # every hand-off delivers the committed pin list
 pin_lists() {
   local status=0
-  for list in build/handoff/reva/pins.csv build/handoff/revb/pins.csv build/fast/handoff/fast/pins.csv; do
+  for list in build/handoff/reva/pins.csv build/handoff/revb/pins.csv build/handoff/revc/pins.csv \
+    build/fast/handoff/fast/pins.csv; do
     if cmp doc/pins.csv "$list"; then
       echo "$list: the same as doc/pins.csv"
     else
@@ -120,6 +158,7 @@ step "ECO estimate for revision B on revision A's sign-off extraction (report on
 
 # revision B, the ECO on revision A's final database and sign-off extraction
 step "revision B ECO" make revb THREADS="$threads"
+touch build/checks/revb_eco.done
 step "sign-off, revision B" signoff_verdict build/checks/signoff_revb.log signoff/idrija_cpr_revb.toml -j 4 "${record[@]}"
 step "equivalence of revision B to revision A" make equiv-revb
 step "floorplan and scan check, revision B" floorplan_check build/revb
@@ -147,19 +186,36 @@ step "SLVT share, hold-buffer area, outline, fast grade" design_checks $fast $fa
 step "clock slew at every clock pin, fast grade" \
   make GRADE=fast check-clock-slew LAYOUT_DEF=$fast/final.def SPEF_DIR=build/signoff/idrija_cpr_fast/parasitics
 # the fast grade's hand-off compares its abstract with revision A's, so it waits for that one
-while [ "${SIGNOFF_PARTS:-}" = all ] && [ ! -e build/checks/reva_handoff.done ] && [ ! -e build/checks/base_steps.result ]; do
-  sleep 30
-done
+wait_for build/checks/reva_handoff.done build/checks/base_steps.result
 step "hand-off views of the fast grade" make GRADE=fast handoff THREADS="$threads"
 step "routing margin, fast grade (report)" make GRADE=fast route-margin THREADS="$threads"
 fi
 
+if [ "$part" = revc ]; then
+# revision C, the metal-only ECO on revision B's final database
+wait_for build/checks/revb_eco.done build/checks/base_steps.result
+step "revision C's patched sources and reference netlist" make revc-sources $REVC_REFERENCE THREADS="$threads"
+step "revision C ECO" make revc THREADS="$threads"
+step "sign-off, revision C" signoff_verdict build/checks/signoff_revc.log signoff/idrija_cpr_revc.toml -j 4 "${record[@]}"
+step "equivalence of revision C to revision B where the kill term is false" make equiv-revc
+step "that equivalence finds a decode that also takes modes 5 and 6" make equiv-revc EQUIV_REVC_BAD=1
+step "floorplan, scan and used spares, revision C" revc_floorplan_check
+step "scan shift through every chain, revision C" make scan-shift SCAN_NETLIST=$revc/final.v THREADS="$threads"
+step "four-state reset check, revision C's reference netlist" \
+  make reset-x-check RESET_X_NETLIST=$REVC_REFERENCE RESET_X_DIR=build/revc/dft/reset_x
+step "SLVT share, hold-buffer area, outline, revision C" design_checks $revc
+step "clock slew at every clock pin, revision C" \
+  make check-clock-slew LAYOUT_DEF=$revc/final.def SPEF_DIR=build/signoff/idrija_cpr-revc/parasitics CHECKS_DIR=build/checks/revc
+# its abstract is compared with revision B's
+wait_for build/checks/reva_handoff.done build/checks/base_steps.result
+step "hand-off views of revision C" make handoff-revc THREADS="$threads"
+fi
+
 if [ "$part" = base ]; then
-  # the fast grade's hand-off must be there for the pin lists
-  while [ "${SIGNOFF_PARTS:-}" = all ] && [ ! -e build/checks/fast_steps.result ]; do
-    sleep 30
-  done
-  step "pin lists of revisions A and B and the fast grade" pin_lists
+  # the other parts' hand-offs must be there for the pin lists
+  wait_for build/checks/fast_steps.result build/checks/fast_steps.result
+  wait_for build/checks/revc_steps.result build/checks/revc_steps.result
+  step "pin lists of revisions A, B and C and the fast grade" pin_lists
 fi
 
 echo
