@@ -139,7 +139,8 @@ equiv-revb: $(EQUIV_REVA_NETLIST) $(EQUIV_REVB_NETLIST)
 # revision C against revision B wherever the kill term is false: revision B's final netlist with the
 # draw rate an x while the applied RATE_ENABLE and COMBINE.MODE give the kill term, the golden's x a
 # don't-care, registers paired. EQUIV_REVC_BAD=1 checks a copy of revision C whose decode leaves out
-# MODE[2], so that the kill term also takes modes 5 and 6, and must fail.
+# MODE[2], so that the kill term also takes modes 5 and 6, and passes only if the checker finds the
+# difference (exit 1; 2 is no answer).
 EQUIV_REVC_NETLIST ?= $(BUILD)/revc/pnr/final.v
 EQUIV_REVC_DIR = $(BUILD)/equiv_revc$(if $(filter 1,$(EQUIV_REVC_BAD)),_bad)
 
@@ -156,4 +157,9 @@ else
 	cp $(EQUIV_REVC_NETLIST) $(EQUIV_REVC_DIR)/in/revc.v
 endif
 	@sed "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/eqcheck_revc.yaml > $(EQUIV_REVC_DIR)/job.yaml
+ifeq ($(EQUIV_REVC_BAD),1)
+	cd "$$(realpath $(EQUIV_REVC_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|why' run.log report.json; \
+		[ $$status -eq 1 ] || { echo "the decode that takes modes 5 and 6 was not found not equivalent (exit $$status)"; exit 1; }; }
+else
 	cd "$$(realpath $(EQUIV_REVC_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -n 3 run.log; exit $$status; }
+endif
