@@ -14,11 +14,12 @@ CASES := $(wildcard tests/cases/*.scn)
 # content stamps
 # A stage depends on the stamp of its inputs, and the stamp is rewritten only when the
 # inputs' content changes, so a fresh checkout or a touched file does not redo a stage.
+# Each make call hashes into a file of its own, since make signoff runs its parts side by side.
 define stamp
 $(BUILD)/stamps/$(1).sha: FORCE | $(3)
 	@mkdir -p $$(@D)
-	@cat $(2) $(3) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); cat $(2) $(3) | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE

@@ -67,8 +67,8 @@ revb-inputs:
 define stamp_undated
 $(BUILD)/stamps/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@{ cat $(2); sed '/^\*DATE/d' $(3); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { cat $(2); sed '/^\*DATE/d' $(3); } | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp_undated,revb,flow/eco.mk flow/repair.tcl flow/settings.tcl tools/pnr_hooks.tcl flow/gds.py $(REVB_PATCH) $(REVB_SDC_SOURCES) $(REVB_START),$(REVB_SPEF)))

@@ -28,8 +28,8 @@ $(REVC_DIR)/sources.done: $(BUILD)/stamps/revc_sources.sha
 # folder again.
 $(BUILD)/stamps/revc_cases.sha: FORCE
 	@mkdir -p $(@D)
-	@shopt -s nullglob; { ls tests/cases $(REVC_OVERRIDES); cat tests/cases/*.scn $(REVC_OVERRIDES)/*.scn; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@shopt -s nullglob; new=$$(mktemp $@.XXXXXX); { ls tests/cases $(REVC_OVERRIDES); cat tests/cases/*.scn $(REVC_OVERRIDES)/*.scn; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(REVC_DIR)/cases.done: $(BUILD)/stamps/revc_cases.sha
 	rm -rf $(REVC_CASES)

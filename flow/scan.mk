@@ -7,10 +7,11 @@ $(PNR_DIR)/5_stitch.odb $(PNR_DIR)/5_stitch.def $(PNR_DIR)/5_stitch.v $(PNR_DIR)
 
 # shift simulation of the stitched chains, or of a later netlist given as SCAN_NETLIST
 SCAN_NETLIST ?= $(PNR_DIR)/5_stitch.v
+SCAN_SHIFT_DIR ?= $(BUILD)/dft/scan_shift
 
 .PHONY: stitch scan-shift
 stitch: $(PNR_DIR)/5_stitch.odb
 
 scan-shift: $(SCAN_NETLIST) $(PNR_DIR)/reports/scan_chains.rpt
-	SCAN_CHAINS=$(PNR_DIR)/reports/scan_chains.rpt SCAN_SHIFT_DIR=$(BUILD)/dft/scan_shift THREADS=$(THREADS) \
+	SCAN_CHAINS=$(PNR_DIR)/reports/scan_chains.rpt SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR) THREADS=$(THREADS) \
 		bash scripts/scan_shift.sh $(SCAN_NETLIST)

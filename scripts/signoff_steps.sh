@@ -200,7 +200,7 @@ step "sign-off, revision C" signoff_verdict build/checks/signoff_revc.log signof
 step "equivalence of revision C to revision B where the kill term is false" make equiv-revc
 step "that equivalence finds a decode that also takes modes 5 and 6" make equiv-revc EQUIV_REVC_BAD=1
 step "floorplan, scan and used spares, revision C" revc_floorplan_check
-step "scan shift through every chain, revision C" make scan-shift SCAN_NETLIST=$revc/final.v THREADS="$threads"
+step "scan shift through every chain, revision C" make scan-shift SCAN_NETLIST=$revc/final.v SCAN_SHIFT_DIR=build/revc/dft/scan_shift THREADS="$threads"
 step "four-state reset check, revision C's reference netlist" \
   make reset-x-check RESET_X_NETLIST=$REVC_REFERENCE RESET_X_DIR=build/revc/dft/reset_x
 step "SLVT share, hold-buffer area, outline, revision C" design_checks $revc
