@@ -163,13 +163,15 @@ clocks need no phase relation during shift. The chain order is fixed by the layo
 Hand-off
 --------
 
-Two revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
+Three revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
 an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
-equivalent to revision A. The ECO touched 1,327 of revision A's 76,398 placed cells (1.74%), against a limit of
+equivalent to revision A. Revision C is a metal-only functional change on revision B's routed database (section
+"Revision C" below). The ECO touched 1,327 of revision A's 76,398 placed cells (1.74%), against a limit of
 3%: it added 661 cells, resized 573 and moved 93 to legalize, and removed none, and left every spare cell in place (run C8).
 
 ``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
-``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. The views are
+``build/handoff/revb/``, and ``make handoff-reva`` or ``make handoff-revb`` builds one of them. ``make
+handoff-revc`` writes revision C's to ``build/handoff/revc/``. The views are
 taken from the routed layout as it stands and from the sign-off extraction of that layout. The target fails when
 the extraction is missing, when its design name, nets, ports or cell pins differ from the layout's, or when the
 timer warns of a net, pin or node of the extraction that the layout lacks. File dates are not compared. Revision B's layout, extraction and patched constraints are
@@ -183,7 +185,7 @@ revision's views are written to ``reports/`` in its folder.
      - Files
      - Contents
    * - Layout
-     - ``reva.gds``, ``revb.gds``
+     - ``reva.gds``, ``revb.gds``, ``revc.gds``
      - The final layout with fill. The PDK has no layout of the memories. fakeregfile_128x64 and fakeram7_256x32
        are empty cells of those names, to be replaced by the memories' own layouts.
    * - Abstract
@@ -202,7 +204,8 @@ revision's views are written to ``reports/`` in its folder.
      - The pin of every signal port, with its edge, layer and centre. Both revisions deliver the same file.
    * - Spare list
      - ``spares.csv``
-     - Every spare cell of the layout, with its master, cluster and lower-left corner.
+     - Every spare cell of the layout, with its master, cluster, lower-left corner and whether a metal-only
+       change uses it.
    * - Netlist
      - ``idrija_cpr.v``
      - The routed netlist with the scan chains, without fill and tap cells.
@@ -240,10 +243,12 @@ Spare cells
 From release 1.3 every layout holds 144 clusters of spare cells for later metal-only changes. A cluster has 12
 LVT gates (two inverters, two buffers, NAND2, NOR2, AND2, OR2, AO21, OA21, AO22 and XOR2) and a tie cell that
 holds their inputs, and no flop. The outputs are open. ``spares.csv`` is written from each hand-off's own final
-layout. After a comment line that names its generator and the header ``instance,master,cluster,x,y``, it has one
-row per spare cell with the lower-left corner in um to three decimals, in the order of the committed
-``doc/spares.csv``. make fails the hand-off if the layout holds no spare cell, or lacks a cell of
-``doc/spares.csv`` or holds it as another master. The result, with the number of cells that stand elsewhere than
+layout. After a comment line that names its generator and the header ``instance,master,cluster,x,y,used``, it
+has one row per spare cell with the lower-left corner in um to three decimals, in the order of the committed
+``doc/spares.csv``. The used column is yes for a cell that a metal-only change has connected (22 cells in
+revision C) and no for every other. make fails the hand-off if the layout holds no spare cell, lacks a cell of
+``doc/spares.csv`` or holds it as another master, or if the cells marked used are not exactly those with an
+input off their tie cell. The result, with the number of cells that stand elsewhere than
 the committed list says, is written to ``reports/spares.rpt``.
 
 Clock latency and port timing
@@ -382,6 +387,23 @@ corner, the two constraint files at 0.9 ns, the pin list and the spare list. The
 A's, and the pin list doc/pins.csv, or the target fails. The top level swaps the grade's views for revision A's
 (or B's) without moving the block or its wires. A set written through the register port reaches the gpu side in
 the same number of cfg_clk cycles at either grade, and the reset rules of this document hold for both.
+
+Revision C
+~~~~~~~~~~
+
+Revision C (release 1.4) is the third stepping of the base product, a metal-only change on revision B's routed
+database. It changes one rule of the function: while the applied CTRL.RATE_ENABLE is 0, COMBINE.MODE 1
+(replace) and 2 (min) resolve every coarse pixel at 1x1, as the graphics APIs do without a rate image, where
+revisions A and B shade at the draw rate. The Idrija-CPR specification, section "Revision C", gives the rule.
+Nothing else changes for the top level: the outline, pins, pin list, ports, modes, scan chains, clock tree,
+constraints and port budgets are revision B's, and so are the duties below. A driver that wants revision B's
+behaviour with the rate image disabled selects keep (mode 0) instead.
+
+``make handoff-revc``, which ``make signoff`` runs after revision C's sign-off, writes its views to
+``build/handoff/revc/`` under the names of revision B's, and fails unless its abstract is the same as revision
+B's. Its spare list marks the 22 cells that the change uses. The timing views differ from revision B's only on
+the frag_rate inputs, which now pass a buffer and an AND function of the spare cells on their way to the same
+registers.
 
 Duties of the top level
 -----------------------

@@ -286,7 +286,7 @@ field b by COMBINE.MODE. When CTRL.RATE_ENABLE is 0 the combined rate is the dra
      -
      - a (as keep)
 
-Revision C (the third stepping, a metal-only change not yet built) differs in one rule, as the graphics APIs
+Revision C (the third stepping, a metal-only change in release 1.4) differs in one rule, as the graphics APIs
 treat a missing rate image: while the applied CTRL.RATE_ENABLE is 0, the image entry's field b counts as 0 on
 both axes and the combiner runs as COMBINE.MODE says. Replace and min then give 1x1, and the other modes give
 the draw rate as in revisions A and B and the fast grade. With RATE_ENABLE at 1 nothing changes. The

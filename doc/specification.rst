@@ -669,8 +669,8 @@ Revision C
 
 Revision C is the third stepping of the base product. It changes how the combiner treats a disabled rate
 image, as a metal-only change on revision B's routed database that uses the spare cells. Revisions A and B
-and the fast grade keep the function described in the sections above. This section gives revision C's rule
-and sources; its layout is not built yet.
+and the fast grade keep the function described in the sections above. This section gives revision C's rule,
+its sources and its layout.
 
 The graphics APIs treat a missing rate image as an image of 1x1 entries, and their combiner still runs. In
 revision C, while the applied CTRL.RATE_ENABLE is 0, each lane's image entry counts as field value 0 on both
@@ -747,7 +747,12 @@ applies.
        revision B's.
 
 The patched copy is synthesized as revision C's reference netlist. Wherever the kill term is 0 (RATE_ENABLE
-at 1, or MODE outside 1 and 2) revision C must be equal to revision B.
+at 1, or MODE outside 1 and 2) revision C must be equal to revision B. ``make equiv-revc`` proves this on the
+final netlists: its golden is revision B's netlist in which frag_rate is an unknown while the kill term,
+decoded from revision B's own applied registers, holds, and the checker takes such an unknown as a
+don't-care. ``make equiv-revc EQUIV_REVC_BAD=1`` runs the same job on a copy of revision C whose decode leaves
+out MODE[2], so that the kill also takes modes 5 and 6, and passes only when the checker finds it not
+equivalent.
 
 Scenarios
 ~~~~~~~~~
@@ -775,6 +780,39 @@ on revision C's RTL and ``make revc-sim-b T=NAME`` on revision B's.
 Each of the three must fail on revision B's RTL and pass on revision C's. The released rate_ring and
 reset_both_sweep fail on revision C's RTL, and the other released scenarios pass on it. rate_off, like the
 two sweeps, runs outside the twelve runs of the design description.
+
+Layout
+~~~~~~
+
+``make revc`` rewires spare cells of revision B's final database (flow/revc_eco.tcl) and writes
+build/revc/pnr. No cell is added, removed, moved or resized, fill included, so every base layer is revision
+B's. The script finds the cells by query from doc/spares.csv and names the ones it took in
+spares_used.txt.
+
+.. list-table:: Spare cells of revision C
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Function
+   * - 001
+     - AND2, XOR2, NAND2, BUFx4
+     - The decode, from the inverted outputs of the applied RATE_ENABLE and MODE bits (their scan flops
+       have only QN), and the driver of the inverted kill.
+   * - 064, 070
+     - AND2, AO21, OA21, AO22 (each with its spare inputs on the tie cell)
+     - The AND of each frag_rate bit with the inverted kill, four bits a cluster.
+   * - 059, 064, 070, 075
+     - BUFx2, BUFx4
+     - A buffer on each frag_rate port, since a port must meet a buffer before any logic.
+   * - 026, 042
+     - BUFx4
+     - Repeaters on the inverted kill, which runs about 95 um to the AND functions.
+
+The 41 nets that the change touches are routed again on M2 to M4 with every other net left in place.
+scripts/mask_compare.py fails the stage if a component differs from revision B's, or a wire or via on M6 to
+M9; the sign-off command's frozen check holds the base layers and V5 to M9. Revision C keeps revision B's
+constraint copies and targets (10 ps of hold uncertainty, 100 ps of data transition).
 
 Modes and scan
 --------------
