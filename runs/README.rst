@@ -342,6 +342,17 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 10,902 (unchanged)
      - `First metal-only ECO of revision C <e3_revc_first_eco.rst>`_
 
+   * - E4
+     - 9bcc5e7 (run E3's revision C, rebuilt)
+     - revision C's own equivalence to revision B where the kill term is false, own checks, hand-off
+     - +23.4 (view session, func SS)
+     - 0
+     - +5.0 at FF (view session)
+     - (incremental)
+     - (run E3)
+     - 10,902 (unchanged)
+     - `Own equivalence and checks of revision C <e4_revc_equivalence_checks.rst>`_
+
 Stage positions
 ---------------
 
