@@ -79,6 +79,7 @@ help:
 	@echo "make handoff     GDS, abstract, timing views, netlist, parasitics, constraints, pin and spare lists of revisions A and B, or of the fast grade"
 	@echo "make handoff-revc  the same views of revision C, with the spare cells its ECO used marked, after its sign-off"
 	@echo "make revc-sources | revc-sim T=NAME | revc-sim-b T=NAME | revc-cases-check  revision C's patched sources and scenarios"
+	@echo "make revc-ready-slack  setup at SS from frag_rate into the ready group, revisions B and C, on their sign-off extractions"
 	@echo "GRADE=fast       any flow target for the fast grade (gpu_clk 0.9 ns) in build/fast; make GRADE=fast final"
 
 # reference model and scenarios

@@ -11,7 +11,7 @@ REVC_OVERRIDES := tests/cases_revc
 REVC_CASES := $(REVC_DIR)/cases
 REVC_GENERATED := $(REVC_DIR)/generated
 
-.PHONY: revc revc-sources revc-case-folder revc-model-test revc-cases revc-cases-check revc-sim revc-sim-b revc-sim-released
+.PHONY: revc revc-ready-slack revc-sources revc-case-folder revc-model-test revc-cases revc-cases-check revc-sim revc-sim-b revc-sim-released
 ifeq ($(GRADE),base)
 $(eval $(call stamp,revc_sources,$(REVC_SOURCES) $(REVC_PATCHES)))
 
@@ -113,10 +113,21 @@ $(REVC_LAYOUT)/reports/masks.rpt: $(REVB_DIR)/final.def $(REVC_LAYOUT)/final.def
 
 revc: $(REVC_LAYOUT)/final.gds $(REVC_LAYOUT)/final.v $(REVC_LAYOUT)/reports/masks.rpt
 	cat $(REVC_LAYOUT)/reports/revc_eco.rpt $(REVC_LAYOUT)/reports/masks.rpt
+
+# setup at SS from frag_rate into the ready group, revision B against C, on their sign-off extractions
+revc-ready-slack:
+	for revision in revb revc; do \
+		layout=$(REVB_DIR)/final.def; [ $$revision = revc ] && layout=$(REVC_LAYOUT)/final.def; \
+		echo "$$revision:"; \
+		LAYOUT_DEF=$$layout SDC_FILE=$(REVB_DIR)/constraints/func.sdc SPEF=$(BUILD)/signoff/$(TOP)-$$revision/parasitics/SS.spef \
+			$(OPENROAD) -no_init -threads 4 -exit scripts/ready_slack.tcl > $(REVC_DIR)/ready_slack_$$revision.log 2>&1 \
+			|| { tail -n 5 $(REVC_DIR)/ready_slack_$$revision.log; exit 1; }; \
+		grep '^frag_rate' $(REVC_DIR)/ready_slack_$$revision.log; \
+	done
 else
 revc:
 	@echo "make revc is the third stepping of the base grade"; exit 1
 
-revc-sources revc-case-folder revc-model-test revc-cases revc-cases-check revc-sim revc-sim-b revc-sim-released:
+revc-sources revc-case-folder revc-model-test revc-cases revc-cases-check revc-sim revc-sim-b revc-sim-released revc-ready-slack:
 	@echo "make $@ runs from the base grade, since the fast grade keeps release 1.3's function"; exit 1
 endif
