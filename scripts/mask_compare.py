@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compares a metal-only ECO's DEF with its start: every component unchanged, and no wire or via
-on the held layers changed in any net. Prints the nets whose wiring changed and their layers."""
+on the held layers changed in any net. Prints the nets whose wiring changed and their layers, and the
+layers on which any wire or via differs."""
 import re
 import sys
 
@@ -45,11 +46,14 @@ def main():
         print(f'FAIL net {name} is gone')
         failures += 1
     changed = 0
+    touched = set()
     for name in sorted(after):
         old = before.get(name, '')
         if old == after[name]:
             continue
         changed += 1
+        for segment in segments(old) ^ segments(after[name]):
+            touched.update(layers(segment))
         held_old = {s for s in segments(old) if HELD.search(s)}
         held_new = {s for s in segments(after[name]) if HELD.search(s)}
         state = 'new' if name not in before else 'changed'
@@ -58,6 +62,7 @@ def main():
             print(f'FAIL {name} changes wires or vias on M6 to M9: {len(held_old - held_new)} removed, '
                   f'{len(held_new - held_old)} added')
             failures += 1
+    print(f'layers with a changed wire or via: {" ".join(sorted(touched)) or "none"}')
     print(f'masks: {changed} nets changed or new, components unchanged' if failures == 0
           else f'masks: FAIL ({failures})')
     return 1 if failures else 0
