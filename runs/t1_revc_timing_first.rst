@@ -40,3 +40,14 @@ against +491.3 ps on the tightest bit.
 
 Not checked here: the routing room at those spares, hold on the new paths at FF, and the exact cost
 after an incremental route; the ECO of release 1.4 covers them.
+
+Correction
+----------
+
+The slacks above overstate the room. ``make revc-ready-slack`` (scripts/ready_slack.tcl) reads the
+sign-off extraction ahead of revision B's func.sdc, so that the port delays are resolved against the
+propagated clock arrivals, and on the same layout it gives the sign-off command's worst path exactly
+(frag_y[9] to u_frag_in.wait_q[0], +14.6 ps). From frag_rate it reads +197.2 ps into ready_q,
++179.7 ps into wait_q and +216.3 ps into c0_q, about 310 ps less than above, which still leaves
+the plan's 60 ps three times over. The session of this run was not kept, so the cause of its
+figures was not traced.
