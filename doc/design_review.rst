@@ -12,8 +12,7 @@ form the fourth table. The pin plan and fixed outline of release 1.1 were checke
 form the fifth table (rows 24 to 28 are findings 17 to 21 of the Idrija-CPR plan review, section "Review of the
 pin plan"). The fast grade of release 1.2 follows (rows 29 to 35 are findings 22 to 28, section "Review of the
 fast grade"), and last the spare cells of release 1.3 with revision C of release 1.4 (rows 36 to 40 are
-findings 29 to 33, section "Review of the spare cells and revision C"). A row whose cover belongs to a later
-release says that it is not yet done.
+findings 29 to 33, section "Review of the spare cells and revision C").
 
 .. list-table:: Architecture cases
    :header-rows: 1
@@ -378,9 +377,11 @@ release says that it is not yet done.
        frag_rate bits to 0 where they enter, off the lookup. Revision B's slack from frag_rate to ready_q,
        wait_q and c0_q is read first and must leave about 60 ps for the gate and its wire. The RTL patch is
        written the same way, and the spare gates are LVT.
-     - Not yet done: release 1.4's revision C, with the patch point on frag_rate, revision B's slack from
-       frag_rate read before the ECO, and revision C's sign-off at SS. The LVT spare gates are in release
-       1.3's spare list (doc/spares.csv).
+     - Release 1.4's revision C. The patch point is on frag_rate (eco/revc_rtl.patch), revision B's slack
+       from frag_rate was read before the ECO (run T1), and the LVT spare gates of doc/spares.csv carry it
+       (run E3). Setup at SS from frag_rate falls from +197.2 to +109.5 ps into ready_q, +179.7 to +92.0 ps
+       into wait_q and +216.3 to +128.6 ps into c0_q (make revc-ready-slack), and revision C signs off at
+       SS with +16.0 ps (run C9).
    * - 37
      - rate_ring runs tiles 70 to 72 with CTRL = 1 under COMBINE = 1. Tile 70's lane 0 at (33, 56), with
        rate 0x2, resolves as 1x2 in revision B and 1x1 in revision C, so drain beat 230 reads 5f9736c0 at
@@ -391,8 +392,9 @@ release says that it is not yet done.
      - Revision C's patch covers the RTL, the reference model and the scenario generator. Revision C runs
        regenerated copies of both scenarios, which must fail on revision B's RTL and pass on revision C's,
        and revision B keeps the released files.
-     - Not yet done: release 1.4's revision C, with the regenerated rate_ring and reset_both_sweep copies
-       run on revision B's RTL and on revision C's.
+     - Release 1.4's revision C. tests/cases_revc holds the regenerated rate_ring and reset_both_sweep and
+       the new rate_off. make ci plays each on revision C's RTL, where it passes, and on revision B's, where
+       it fails, and the sign-off command's bench runs them in revision C's configuration (run C9).
    * - 38
      - A spare flop held dont_touch stops the clock tree builder. The floorplan and scan check reports a
        plain flop as left out of scan, so some 160 spare flops would fail CI on the placed design, and the
@@ -418,5 +420,6 @@ release says that it is not yet done.
      - minor
      - The own proof of revision C against revision B holds the kill term false (RATE_ENABLE at 1, or MODE
        outside 1 and 2), and revision C's scenarios include a tile with RATE_ENABLE 0 in mode 6.
-     - Not yet done: release 1.4's revision C, with its own proof with the kill term false and the
-       scenario tile with RATE_ENABLE 0 in mode 6.
+     - Release 1.4's revision C. make equiv-revc proves revision C equal to revision B wherever the kill
+       term is false, and fails on a copy whose decode leaves out MODE[2] (run E4; both run in make
+       signoff, run C9). rate_off's first tile runs mode 6 with RATE_ENABLE at 0.

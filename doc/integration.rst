@@ -259,10 +259,10 @@ block's pins earlier than its own registers by that arrival, so that registers o
 same edge. The timing views carry each clock's insertion (the earliest and latest clock path inside the block), and
 their port arcs count from the clock pin and include it.
 
-The figures below are those of revision A in run C8. They are taken with an ideal edge at the clock pin, inputs
+The figures below are those of revision A in runs C8 and C9, whose layouts are the same. They are taken with an ideal edge at the clock pin, inputs
 driven by BUFx2_ASAP7_75t_R and outputs loaded with 4 fF. make writes each revision's own figures to
-``reports/views.rpt``, and ``scripts/handoff_slacks.sh BUILD reva`` (or ``revb``, or ``fast`` for the fast grade's
-build) prints them from there as they are given here.
+``reports/views.rpt``, and ``scripts/handoff_slacks.sh BUILD reva`` (or ``revb``, ``revc``, or ``fast`` for the fast
+grade's build) prints them from there as they are given here.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -315,7 +315,7 @@ build) prints them from there as they are given here.
 Revision B's clock arrivals and insertion, its scan_out clock-to-output and its scan_in hold are within 0.3 ps
 of revision A's. Its views differ in the figures below, which the top level must take from them.
 
-.. list-table:: Revision B where it differs from revision A (run C8)
+.. list-table:: Revision B where it differs from revision A (runs C8 and C9)
    :header-rows: 1
 
    * - Corner
@@ -344,6 +344,8 @@ gpu_clk insertion is at the bank memories' clock pins, which are hung early on t
 into or out of a memory is timed on the memories' typical-only models derated by 10%. Those figures are estimates,
 and the views include them in each clock's minimum period. In the view sessions of functional mode the worst setup slack is
 +21.9 ps at SS, +176.9 ps at TT and +247.0 ps at FF in revision A, and +23.5, +177.8 and +247.6 ps in revision B.
+Revision C's views are revision B's within 0.1 ps in every figure above (run C9): frag_valid's hold at SS is
+188.9 ps, its setup at TT 79.5 ps, and the worst setup slack +23.4, +177.9 and +247.6 ps.
 
 Every data input that the block reads has a setup and a hold arc, and gpu_rst_n and cfg_rst_n have a setup arc
 only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
@@ -360,7 +362,7 @@ func.sdc and shift.sdc hold the block's own constraints with every figure resolv
 sign-off command's port budget procedures. Each port delay refers to one register clock pin whose arrival stands for the mean
 register arrival at SS, TT and FF, and the first lines of each file name that pin and its distance from the mean.
 In shift mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. shift.sdc
-therefore refers to a register that no clock gate drives (within 1.1 ps of the mean in both revisions, run C8). For the same reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode,
+therefore refers to a register that no clock gate drives (within 1.1 ps of the mean in every revision, runs C8 and C9). For the same reason OpenSTA leaves the endpoints behind the clock gates untimed in shift mode,
 with these files as with the project's own. The timing views of each mode were written from a copy of that mode's file that leaves
 the clock ports without a driving cell.
 

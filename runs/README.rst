@@ -353,12 +353,24 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 10,902 (unchanged)
      - `Own equivalence and checks of revision C <e4_revc_equivalence_checks.rst>`_
 
+   * - C9
+     - 221dab8
+     - GDS of revisions A, B and C and the fast grade, whole sign-off of all four, own checks, hand-offs (make signoff, recorded)
+     - +13.5 (A), +14.6 (B), +16.0 (C), +9.2 (fast, 0.9 ns)
+     - 0
+     - +6.7 at FF (A, 5 ps), +4.6 (B), +5.0 (C), +5.3 (fast, 10 ps)
+     - none in the last global route; margin 0 (A), under 1 point (fast)
+     - 0 router, 0 in drc
+     - 10,855 (A), 10,902 (B and C), 11,997 (fast)
+     - `Release run of release 1.4 <c9_release.rst>`_
+
 Stage positions
 ---------------
 
 The median position (x, y in um) of each pipeline stage's registers in the placed layout, from
 scripts/stage_positions.tcl (the place stage writes it to reports/stage_positions.rpt). The stages
-are not held by the floorplan (run P3), so a netlist change can move them.
+are not held by the floorplan (run P3), so a netlist change can move them. Run C9's layouts are
+those of run C8, so their positions are the C8 columns.
 
 .. list-table::
    :header-rows: 1

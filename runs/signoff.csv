@@ -32,6 +32,22 @@ idrija_cpr-revb,setup_slack_ns,0.014571
 idrija_cpr-revb,synth_cells,54550
 idrija_cpr-revb,timed_endpoints,52983
 idrija_cpr-revb,wire_length_um,824826
+idrija_cpr-revc,bench_drain_cycles,256
+idrija_cpr-revc,bench_fill_cycles,128
+idrija_cpr-revc,bench_latency_cycles,12
+idrija_cpr-revc,cell_area_um2,10901.8
+idrija_cpr-revc,core_area_um2,30684.5
+idrija_cpr-revc,die_area_um2,32223
+idrija_cpr-revc,excepted_endpoints,1330
+idrija_cpr-revc,exceptions,26
+idrija_cpr-revc,hold_slack_ns,0.005026
+idrija_cpr-revc,max_delays_ns,23
+idrija_cpr-revc,period_ns,1
+idrija_cpr-revc,power_mw,141.092
+idrija_cpr-revc,setup_slack_ns,0.015989
+idrija_cpr-revc,synth_cells,54573
+idrija_cpr-revc,timed_endpoints,52983
+idrija_cpr-revc,wire_length_um,825241
 idrija_cpr_fast,bench_drain_cycles,256
 idrija_cpr_fast,bench_fill_cycles,128
 idrija_cpr_fast,bench_latency_cycles,12
