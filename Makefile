@@ -6,10 +6,7 @@ TOP := idrija_cpr
 THREADS ?= 8
 PYTHON ?= python3
 
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_256x32.sv
-BENCH := tb/cpr_tb.sv
-CASES := $(wildcard tests/cases/*.scn)
 
 # content stamps
 # A stage depends on the stamp of its inputs, and the stamp is rewritten only when the
@@ -43,10 +40,29 @@ SDC_DIR := $(BUILD)/constraints
 GPU_PERIOD := 900
 SIM_PERIOD_NS := 0.9
 SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
+else ifeq ($(GRADE),revd)
+BUILD := build/revd
+SDC_DIR := $(BUILD)/constraints
+GPU_PERIOD := 1000
+SIM_PERIOD_NS := 1
+SIGNOFF_CONFIG := signoff/$(TOP)_revd.toml
+DESIGN_JSON := designs/$(TOP)_revd.json
 else
-$(error GRADE is base or fast, not $(GRADE))
+$(error GRADE is base, fast or revd, not $(GRADE))
 endif
 export GRADE GPU_PERIOD
+
+# sources
+# Revision D builds from copies of the released sources with revision C's and its own patches,
+# which its design description names (flow/revd.mk makes them); the other grades from the
+# released sources.
+DESIGN_JSON ?= design.json
+RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+ifeq ($(GRADE),revd)
+BENCH := $(BUILD)/tb/cpr_tb.sv
+else
+BENCH := tb/cpr_tb.sv
+endif
 
 include tools/tools.mk
 include flow/stages.mk
@@ -59,6 +75,7 @@ include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/revc.mk
+include flow/revd.mk
 
 .PHONY: help
 help:
@@ -119,10 +136,10 @@ signoff:
 # views for the GPU top level, after the sign-off of each revision
 handoff: handoff-reva handoff-revb
 else
-# CI and the release's sign-off steps cover both grades from the base grade
+# CI and the release's sign-off steps cover every grade from the base grade
 ci signoff:
-	@echo "make $@ runs from the base grade, and covers the fast grade too"; exit 1
+	@echo "make $@ runs from the base grade, and covers the fast grade and revision D too"; exit 1
 
-# views of the fast grade, after its sign-off and revision A's hand-off
-handoff: handoff-fast
+# views of the fast grade or revision D, after its sign-off and revision A's hand-off
+handoff: handoff-$(GRADE)
 endif

@@ -31,14 +31,31 @@ set dbu [$block getDbUnitsPerMicron]
 
 # memory clock pins
 # They come off the net before the tree is built, since the builder would give them a
-# tree of their own, and are hung on the register tree afterwards (see below).
+# tree of their own, and are hung on the register tree afterwards (see below). In revision D
+# each pin is behind a clock gate of its own, and the gate's clock pin comes off instead, so
+# the builder never reaches the gated net and the pin keeps its gate.
+set memory_clock_gates [expr {$grade eq "revd"}]
 set memory_clock_pins {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend memory_clock_pins $inst $iterm [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$memory_clock_gates != ($gate ne "")} {
+      error "[$inst getName]/[[$iterm getMTerm] getName]: [expr {$gate eq "" ? "reached by no clock gate" : "behind [$gate getName], in a grade without memory clock gates"}]"
+    }
+    lappend memory_clock_pins $inst $iterm [$iterm getNet]
+    if {$gate eq ""} {
       $iterm disconnect
+    } else {
+      dict set memory_gates [$iterm getName] $gate
+      [$gate findITerm CLK] disconnect
     }
   }
 }
@@ -191,6 +208,14 @@ proc feed_memory {buffer net} {
   $input connect $net
 }
 
+# places a cell beside a memory's clock pins, off its west edge, or its east edge where mirrored
+proc beside_memory {cell inst pin_y} {
+  set box [$inst getBBox]
+  set x [expr {[string match *MY* [$inst getOrient]] ? [$box xMax] + $::dbu : [$box xMin] - 2 * $::dbu}]
+  place_on_row $cell $x $pin_y
+}
+
+set rate_gate_drop 3.0
 set memory_buffers {}
 set memory_targets {}
 dict for {name pins} $memory_pins {
@@ -207,26 +232,56 @@ dict for {name pins} $memory_pins {
   lassign [[lindex $pins 0] getAvgXY] ok pin_x pin_y
 
   set buffer_name memory_clock_[regsub -all {[^A-Za-z0-9]+} $name _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $buffer_name]
-  set clock_net [odb::dbNet_create $block ${buffer_name}_net]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm Y] connect $clock_net
-  foreach pin_iterm $pins {
-    $pin_iterm connect $clock_net
+  set entries {}
+  if {!$memory_clock_gates} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $buffer_name]
+    set clock_net [odb::dbNet_create $block ${buffer_name}_net]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    foreach pin_iterm $pins {
+      $pin_iterm connect $clock_net
+    }
+    beside_memory $buffer $inst $pin_y
+    lappend entries [$buffer findITerm A]
+    lappend memory_buffers $buffer_name
+  } else {
+    # each gate drives its pin through a buffer of its own, since the gate alone would take the
+    # pin's 25 fF far past the clock slew limit; gate and buffer stand beside the pin
+    foreach pin_iterm $pins {
+      set gate [dict get $memory_gates [$pin_iterm getName]]
+      set gated_net [$pin_iterm getNet]
+      set pin_buffer_name ${buffer_name}_[[$pin_iterm getMTerm] getName]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] $pin_buffer_name]
+      set clock_net [odb::dbNet_create $block ${pin_buffer_name}_net]
+      $clock_net setSigType CLOCK
+      $gated_net setSigType CLOCK
+      $pin_iterm disconnect
+      $pin_iterm connect $clock_net
+      [$buffer findITerm Y] connect $clock_net
+      [$buffer findITerm A] connect $gated_net
+      lassign [$pin_iterm getAvgXY] ok gate_x gate_y
+      # a rate memory's clock pin is 0.6 um under its top corner, where the merge's nets pass
+      # (run R7), so its gate and buffer stand lower
+      if {[[$inst getMaster] getName] eq $rate_master} {
+        set gate_y [expr {$gate_y - round($rate_gate_drop * $dbu)}]
+      }
+      beside_memory $buffer $inst $gate_y
+      beside_memory $gate $inst $gate_y
+      lappend entries [$gate findITerm CLK]
+      lappend memory_buffers $pin_buffer_name
+    }
   }
-  set box [$inst getBBox]
-  set x [expr {[string match *MY* [$inst getOrient]] ? [$box xMax] + $dbu : [$box xMin] - 2 * $dbu}]
-  place_on_row $buffer $x $pin_y
 
   # a strong buffer at the tap drives the wire to the memory, so the feed does not load the tree
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $memory_feed_buffer] ${buffer_name}_feed]
   set feed_net [odb::dbNet_create $block ${buffer_name}_feed_net]
   $feed_net setSigType CLOCK
   [$driver findITerm Y] connect $feed_net
-  [$buffer findITerm A] connect $feed_net
-  place_on_row $driver $x $pin_y
-  dict set memory_feed $name [list $buffer $driver $pin_x $pin_y]
-  lappend memory_buffers $buffer_name
+  foreach entry $entries {
+    $entry connect $feed_net
+  }
+  beside_memory $driver $inst $pin_y
+  dict set memory_feed $name [list $entries $driver $pin_x $pin_y]
 }
 
 # each memory tries its likeliest feeds, timed in place, and keeps the one that lands
@@ -239,8 +294,11 @@ set memory_tap_reach 80.0
 # such nets, against the 60 ps clock limit. Every pin of the tree net is read, since its far pins
 # see the worst edge and feeds hung earlier load it too.
 set memory_tap_slew 50.0
-proc feed_slew {driver buffer} {
-  set worst [get_property [get_pins [$buffer getName]/A] slew_max]
+proc feed_slew {driver entries} {
+  set worst 0.0
+  foreach entry $entries {
+    set worst [expr {max($worst, [get_property [get_pins [$entry getName]] slew_max])}]
+  }
   set tree_net [get_nets -of_objects [get_pins [$driver getName]/A]]
   foreach pin [get_pins -of_objects $tree_net -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -256,7 +314,7 @@ proc memory_arrival {name} {
 }
 
 dict for {name feed} $memory_feed {
-  lassign $feed buffer driver pin_x pin_y
+  lassign $feed entries driver pin_x pin_y
   set target [dict get $memory_targets $name]
   set best ""
   set best_arrival -1e9
@@ -268,7 +326,7 @@ dict for {name feed} $memory_feed {
         feed_memory $driver [lindex $tap 0]
         place_on_row $driver [lindex $tap 2] [lindex $tap 3]
         estimate_parasitics -placement
-        if {[feed_slew $driver $buffer] > $memory_tap_slew} continue
+        if {[feed_slew $driver $entries] > $memory_tap_slew} continue
         set arrival [memory_arrival $name]
         set better [expr {$best eq "" || ($arrival <= $target && ($best_arrival > $target || $arrival > $best_arrival))
                           || ($arrival > $target && $best_arrival > $target && $arrival < $best_arrival)}]
@@ -291,15 +349,20 @@ dict for {name feed} $memory_feed {
   set arrival [memory_arrival $name]
 
   set pads 0
+  set entry_pins [get_pins [lmap entry $entries {$entry getName}]]
   while {$arrival < $target - 5.0 && $pads < 6} {
-    set input [$buffer findITerm A]
     set placed 0
     foreach pad $memory_pad_buffers {
       set pad_name memory_clock_pad_$memory_pad_index
       incr memory_pad_index
-      lassign [$buffer getLocation] buffer_x buffer_y
-      insert_buffer -buffer_cell $pad -load_pins [get_pins [$buffer getName]/A] \
-        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+      # a pad stands on the memory buffer's origin, or on the first gate's clock pin
+      if {$memory_clock_gates} {
+        lassign [[lindex $entries 0] getAvgXY] ok entry_x entry_y
+      } else {
+        lassign [[[lindex $entries 0] getInst] getLocation] entry_x entry_y
+      }
+      insert_buffer -buffer_cell $pad -load_pins $entry_pins \
+        -location [list [expr {$entry_x / double($dbu)}] [expr {$entry_y / double($dbu)}]] \
         -buffer_name $pad_name -net_name ${pad_name}_net
       estimate_parasitics -placement
       set padded [memory_arrival $name]
@@ -308,14 +371,14 @@ dict for {name feed} $memory_feed {
         set placed 1
         break
       }
-      set pad_driver [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/A]] -filter "direction == output"]
+      set pad_driver [get_pins -of_objects [get_nets -of_objects [lindex $entry_pins 0]] -filter "direction == output"]
       remove_late_clock [get_full_name [$pad_driver instance]]
       estimate_parasitics -placement
     }
     if {!$placed} break
     incr pads
   }
-  puts "memory clock of $name: [format %.1f [expr {$arrival - $target}]] ps from the aimed lead, $pads pad buffers, feed slew [format %.1f [feed_slew $driver $buffer]] ps"
+  puts "memory clock of $name: [format %.1f [expr {$arrival - $target}]] ps from the aimed lead, $pads pad buffers, feed slew [format %.1f [feed_slew $driver $entries]] ps"
 }
 estimate_parasitics -placement
 global_connect
@@ -345,6 +408,34 @@ proc memory_clock_report {file} {
     }
     puts $out [format "%-40s %9.1f %9.1f %9.1f %9.1f" $name $mean(slow) $memory(slow) \
       [expr {$mean(slow) - $memory(slow)}] [expr {$mean(fast) - $memory(fast)}]]
+  }
+  close $out
+}
+
+# every memory clock pin of revision D must still be driven by a buffer behind its own gate, and the
+# gate must be fed; the slew at the gate's output and at the pin is read at both corners
+proc memory_gate_report {file} {
+  set out [open $file w]
+  puts $out [format "%-48s %-56s %10s %9s %9s" pin gate arrival_ss gate_slew pin_slew]
+  foreach {inst iterm net} $::memory_clock_pins {
+    set pin_name [$iterm getName]
+    set gate [dict get $::memory_gates $pin_name]
+    set buffer ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set buffer [$driver getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer findITerm A] getNet] ne [[$gate findITerm GCLK] getNet]} {
+      error "$pin_name is not driven through a buffer from its gate [$gate getName]"
+    }
+    if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+      error "the clock pin of [$gate getName], the gate of $pin_name, is not connected"
+    }
+    set gate_out [get_pins [$gate getName]/GCLK]
+    set pin [get_pins $pin_name]
+    puts $out [format "%-48s %-56s %10.1f %9.1f %9.1f" $pin_name [$gate getName] [clock_arrival $pin $::slow_scene] \
+      [get_property $gate_out slew_max] [get_property $pin slew_max]]
   }
   close $out
 }
@@ -380,6 +471,9 @@ set timing_report $reports_dir/cts_timing.rpt
 file delete $timing_report
 report_timing_summary $timing_report "after the tree"
 memory_clock_report $reports_dir/cts_memory_clocks.rpt
+if {$memory_clock_gates} {
+  memory_gate_report $reports_dir/cts_memory_gates.rpt
+}
 
 # slew and load of the data nets, with room for the routed wires
 # scan_en and test_mode are held in this mode, and repair passes constant nets by, so their
@@ -527,6 +621,10 @@ set out [open $timing_report a]
 puts $out "hold cells $hold_cells, [format %.1f $hold_area] um2 of [format %.1f [cell_area]] um2 of cells"
 close $out
 memory_clock_report $reports_dir/cts_memory_clocks.rpt
+if {$memory_clock_gates} {
+  memory_gate_report $reports_dir/cts_memory_gates.rpt
+  puts [exec cat $reports_dir/cts_memory_gates.rpt]
+}
 report_clock_skew -digits 1 > $reports_dir/cts_skew.rpt
 report_clock_latency -digits 1 >> $reports_dir/cts_skew.rpt
 report_checks -path_delay max -scene $slow_scene -group_path_count 5 -format end -digits 1 >> $timing_report

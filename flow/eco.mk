@@ -14,8 +14,9 @@ $(1)/constraints/func.sdc $(1)/constraints/shift.sdc &: $(2)
 	patch -s -p1 -d $(1) < $(REVB_PATCH)
 endef
 
-# The fast grade reads such copies from the start. The stamps that hash them wait for them.
-ifeq ($(GRADE),fast)
+# The fast grade and revision D read such copies from the start. The stamps that hash them wait
+# for them.
+ifneq ($(filter fast revd,$(GRADE)),)
 $(eval $(call stamp,fast_constraints,constraints/func.sdc constraints/shift.sdc $(REVB_PATCH)))
 $(eval $(call second_stepping_constraints,$(BUILD),$(BUILD)/stamps/fast_constraints.sha,constraints/func.sdc constraints/shift.sdc))
 $(foreach stage,synth_$(SLOTS) pnr_place pnr_stitch pnr_cts pnr_repair,$(BUILD)/stamps/$(stage).sha): | $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc

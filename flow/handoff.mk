@@ -1,4 +1,4 @@
-# hand-off views of revisions A, B and C, or of the fast grade
+# hand-off views of revisions A, B and C, or of the fast grade or revision D
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -44,11 +44,20 @@ HANDOFF_SDC_fast := $(SDC_DIR)
 HANDOFF_EXTERNAL_fast := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_fast)/$(corner).spef)
 HANDOFF_SOURCE_fast := signoff run $(SIGNOFF_CONFIG)
 
+# Revision D is a layout of its own in build/revd, like the fast grade, with revision B's
+# constraint copies.
+HANDOFF_NAME_revd := revision D
+HANDOFF_LAYOUT_revd := $(PNR_DIR)/final
+HANDOFF_SPEF_revd := build/signoff/$(TOP)_revd/parasitics
+HANDOFF_SDC_revd := $(SDC_DIR)
+HANDOFF_EXTERNAL_revd := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_revd)/$(corner).spef)
+HANDOFF_SOURCE_revd := signoff run $(SIGNOFF_CONFIG)
+
 # revision C's views are made by make handoff-revc alone, after its sign-off
 ifeq ($(GRADE),base)
 HANDOFF_REVISIONS := reva revb revc
 else
-HANDOFF_REVISIONS := fast
+HANDOFF_REVISIONS := $(GRADE)
 endif
 
 HANDOFF_ENV = NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -246,17 +255,17 @@ $(HANDOFF_DIR)/revc/reports/abstract_diff.rpt: $(HANDOFF_DIR)/revb/$(TOP).lef $(
 	echo "the abstracts of revisions B and C are the same" >> $@
 handoff-revc: $(HANDOFF_DIR)/revc/reports/abstract_diff.rpt
 else
-# The fast grade is a drop-in for revision A, so its outline and every pin of its abstract,
-# with direction, layer and shapes, must be those of revision A's hand-off.
+# The fast grade and revision D are drop-ins for revision A, so the outline and every pin of the
+# abstract, with direction, layer and shapes, must be those of revision A's hand-off.
 HANDOFF_REFERENCE_ABSTRACT ?= build/handoff/reva/$(TOP).lef
 abstract_pins = awk '/^  SIZE /; /^  PIN /,/^  END /' $(1)
 
 $(HANDOFF_REFERENCE_ABSTRACT):
 	@echo "revision A's abstract $@ is missing: make handoff writes it first"; exit 1
 
-$(HANDOFF_DIR)/fast/reports/abstract_pins.rpt: $(HANDOFF_REFERENCE_ABSTRACT) $(HANDOFF_DIR)/fast/$(TOP).lef
-	diff <($(call abstract_pins,$<)) <($(call abstract_pins,$(HANDOFF_DIR)/fast/$(TOP).lef)) > $@ \
-		|| { echo "the pins of the fast grade's abstract differ from $<, see $@.failed"; mv $@ $@.failed; exit 1; }
-	echo "the fast grade's abstract has the outline and the $$(grep -c '^  PIN ' $<) pins of $<" >> $@
-handoff-fast: $(HANDOFF_DIR)/fast/reports/abstract_pins.rpt
+$(HANDOFF_DIR)/$(GRADE)/reports/abstract_pins.rpt: $(HANDOFF_REFERENCE_ABSTRACT) $(HANDOFF_DIR)/$(GRADE)/$(TOP).lef
+	diff <($(call abstract_pins,$<)) <($(call abstract_pins,$(HANDOFF_DIR)/$(GRADE)/$(TOP).lef)) > $@ \
+		|| { echo "the pins of $(HANDOFF_NAME_$(GRADE))'s abstract differ from $<, see $@.failed"; mv $@ $@.failed; exit 1; }
+	echo "$(HANDOFF_NAME_$(GRADE))'s abstract has the outline and the $$(grep -c '^  PIN ' $<) pins of $<" >> $@
+handoff-$(GRADE): $(HANDOFF_DIR)/$(GRADE)/reports/abstract_pins.rpt
 endif

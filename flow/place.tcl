@@ -307,6 +307,9 @@ hold_flops $sync_flops [expr {$sync_x - 4.0}] $sync_x [expr {[[$block getDieArea
 
 # the test controls get their trees after global placement, which would buffer them otherwise
 set_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
+foreach {density region} $density_caps {
+  create_blockage -max_density $density -region $region
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 

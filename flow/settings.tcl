@@ -15,12 +15,14 @@ if {[info exists ::env(PNR_HOOKS)]} {
 # grade
 # The base grade is revision A's. The fast grade runs gpu_clk at GPU_PERIOD (900 ps), which the
 # constraints read, and is built in its own folder from the second stepping's constraint copies.
+# Revision D (revd) is a layout of its own from its patched RTL copy, with the same copies at
+# 1000 ps.
 set grade [flow_setting GRADE base]
-if {$grade ni {base fast}} {
-  error "GRADE is base or fast, not $grade"
+if {$grade ni {base fast revd}} {
+  error "GRADE is base, fast or revd, not $grade"
 }
-set build_dir [dict get {base build fast build/fast} $grade]
-set sdc_dir [dict get {base constraints fast build/fast/constraints} $grade]
+set build_dir [dict get {base build fast build/fast revd build/revd} $grade]
+set sdc_dir [dict get {base constraints fast build/fast/constraints revd build/revd/constraints} $grade]
 
 set platform_dir [flow_setting PLATFORM_DIR [file join [flow_setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
 set netlist [flow_setting NETLIST $build_dir/synth/$design_top.v]
@@ -80,7 +82,7 @@ set supply_top_layer M9
 set die_width 164.16
 set die_height 196.29
 set core_margin 2.16
-set utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0}} $grade]
+set utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0} revd {45.0 47.0}} $grade]
 set keepout_size 30.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
@@ -134,6 +136,14 @@ set centre_north_share 0.1
 
 # placement
 set place_density 0.62
+
+# Revision D's last global route overflowed by a track in the store strip just south of the
+# handshake pins, and then at rate memory 1's corners (run D2), so its placement caps the store
+# strip's middle and the pocket east of rate memory 1. Regions in um, density in percent.
+set density_caps [dict get {base {} fast {} revd {
+  50 {148.0 76.0 164.16 104.0}
+  40 {60.52 17.28 70.0 59.28}
+}} $grade]
 
 # global routing reserve by layer, the same for both grades; extra is added on M2 to M5 when the
 # margin is measured

@@ -9,7 +9,7 @@ set spares_used [flow_setting SPARES_USED ""]
 # targets of the specification
 set target_die {164.16 196.29}
 # the fast grade may start at up to 48%
-set target_utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0}} $grade]
+set target_utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0} revd {45.0 47.0}} $grade]
 set aspect_range {1.15 1.25}
 set target_keepout 30.0
 set target_channel 14.0

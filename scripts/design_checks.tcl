@@ -7,7 +7,7 @@ set scan_def [flow_setting SCAN_DEF $results_dir/2_scan.def]
 set slvt_limit 35.0
 set hold_area_limit 10.0
 # the fast grade may start at up to 48%
-set utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0}} $grade]
+set utilization_range [dict get {base {45.0 47.0} fast {45.0 48.0} revd {45.0 47.0}} $grade]
 set aspect_range {1.15 1.25}
 
 # Hold repair names each buffer it inserts hold followed by a number, and no other
