@@ -12,7 +12,8 @@ PNR_SPEF_WARNINGS := STA-(1647|1648|1650|1654)
 # design
 TOP ?= idrija_cpr
 SLOTS ?= 32
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the files of the grade's design description, which the Makefile reads
+RTL_FILES := $(RTL)
 
 # slow corner libraries, in the order that synthesis reads them
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,7 +30,7 @@ SYNTH_OPTIONS = out=$(BUILD)/synth platform=$(FLOW_HOME)/platforms/asap7 top=$(T
 
 synth: $(BUILD)/synth/$(TOP).v
 
-$(eval $(call stamp,synth_$(SLOTS),design.json $(RTL_FILES) $(SDC_DIR)/func.sdc tools/synth.tcl tools/tools.mk))
+$(eval $(call stamp,synth_$(SLOTS),$(DESIGN_JSON) $(RTL_FILES) $(SDC_DIR)/func.sdc tools/synth.tcl tools/tools.mk))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth_$(SLOTS).sha
 	mkdir -p $(BUILD)/synth
@@ -97,19 +98,22 @@ equiv-release: build/synth/$(TOP).v tools/eqcheck.yaml
 	cd "$$(realpath $(EQUIV_RELEASE_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|ERROR|error' run.log; exit $$status; }
 
 # four-state simulation of scenario $(T): $(1) RTL files, $(2) bench, $(3) log folder, $(4) more plusargs
+# With SIM_STRICT=1 the simulator's own exit status counts too, so that a failed assertion fails the
+# run; the released RTL's bank assertion fails at the first edge of every four-state run, so only
+# revision D, whose sources fix it, sets it.
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 T ?= workload
 
 define sim_scenario
 	mkdir -p $(3)
 	printf '%s\n' $(MACRO_MODELS) $(SIM_KIT_CELLS) $(1) $(2) > $(3)/files.f
-	$(SIM) $(SIM_OPTIONS) -f $(3)/files.f --top cpr_tb +test=$(T) +period_ns=$(SIM_PERIOD_NS) $(4) 2>&1 | tee $(3)/$(T).log | tail -n 5
+	$(if $(filter 1,$(SIM_STRICT)),set -o pipefail;) $(SIM) $(SIM_OPTIONS) -f $(3)/files.f --top cpr_tb +test=$(T) +period_ns=$(SIM_PERIOD_NS) $(4) 2>&1 | tee $(3)/$(T).log | tail -n 5
 	tail -n 1 $(3)/$(T).log | grep -qx 'BENCH PASS'
 endef
 
 .PHONY: sim
 sim:
-	$(call sim_scenario,$(RTL_FILES),$(BENCH),$(BUILD)/sim)
+	$(call sim_scenario,$(RTL_FILES),$(BENCH),$(BUILD)/sim,$(SIM_PLUSARGS))
 
 # reset check: four-state simulation of the synthesized netlist from X
 # another netlist, such as revision C's reference, takes a RESET_X_DIR of its own
@@ -162,4 +166,61 @@ ifeq ($(EQUIV_REVC_BAD),1)
 		[ $$status -eq 1 ] || { echo "the decode that takes modes 5 and 6 was not found not equivalent (exit $$status)"; exit 1; }; }
 else
 	cd "$$(realpath $(EQUIV_REVC_DIR))" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -n 3 run.log; exit $$status; }
+endif
+
+# revision D's memory wrappers against revision C's, each with the memory's behavioural model inside
+# and scan_en held at 0: cpr_bank, which holds the bank memory's wrapper and the C6 write register
+# whose enable gates the write clock, and cpr_sram_rate. The golden is revision C's RTL of these
+# units, which revision C's patch leaves as released (checked here), so it is read from rtl/ and
+# the job does not wait for revision C's copy. The candidate is revision D's patched copy in
+# build/revd (make GRADE=revd revd-sources)
+# synthesized with the models built as registers. revision C's cpr_sram_rate has no scan_en, so its
+# reference gains one that nothing reads. EQUIV_REVD_BAD=1 checks the bank of a copy of revision D
+# whose write clock gate takes its enable from the D input of wen_q, one cycle early, and passes only
+# if the checker finds the difference (exit 1; 2 is no answer).
+EQUIV_REVD_GOLDEN = .
+EQUIV_REVD_SOURCES = $(filter %/cpr_icg.sv %/cpr_sram_tile.sv %/cpr_sram_rate.sv %/cpr_bank.sv, \
+	$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(TOP)_revd.json))
+EQUIV_REVD_FILES = cpr_icg.sv cpr_sram_tile.sv cpr_sram_rate.sv cpr_bank.sv
+EQUIV_REVD_DIR = $(BUILD)/equiv_revd$(if $(filter 1,$(EQUIV_REVD_BAD)),_bad)
+EQUIV_REVD_UNITS = cpr_bank $(if $(filter 1,$(EQUIV_REVD_BAD)),,cpr_sram_rate)
+EQUIV_SS_LIB_LIST = $(subst ' ','$(comma) ',$(strip $(foreach lib,$(SS_LIBS),'$(lib)')))
+
+.PHONY: equiv-revd-wrappers
+equiv-revd-wrappers: tools/eqcheck_revd_wrappers.yaml
+	@for file in $(EQUIV_REVD_SOURCES); do [ -f $$file ] || { echo "$$file is missing: make GRADE=revd revd-sources"; exit 1; }; done
+	@for file in $(EQUIV_REVD_FILES); do \
+		! grep -q "^+++ b/rtl/$$file" $(REVC_PATCHES) || { echo "revision C's patches change rtl/$$file, so it is not revision C's"; exit 1; }; \
+	done
+	rm -rf $(EQUIV_REVD_DIR)
+	mkdir -p $(EQUIV_REVD_DIR)/rtl
+	cp $(EQUIV_REVD_SOURCES) $(EQUIV_REVD_DIR)/rtl/
+ifeq ($(EQUIV_REVD_BAD),1)
+	perl -0pe 's/(\n\s*input\s+logic\s+wen,\n)/$$1  input  logic        gate_wen,\n/ or die "no wen port\n"; \
+		s/(u_wclk_icg\s*\(.*?\.en\s*)\(wen\)/$$1(gate_wen)/s or die "no write clock gate\n"' \
+		$(filter %/cpr_sram_tile.sv,$(EQUIV_REVD_SOURCES)) > $(EQUIV_REVD_DIR)/rtl/cpr_sram_tile.sv
+	perl -0pe 's/(\n(\s*)\.wen\s*\(wen_q\),)/$$1\n$$2.gate_wen (write),/ or die "no wen_q at the memory\n"' \
+		$(filter %/cpr_bank.sv,$(EQUIV_REVD_SOURCES)) > $(EQUIV_REVD_DIR)/rtl/cpr_bank.sv
+endif
+	@set -e; for unit in $(EQUIV_REVD_UNITS); do \
+		dir=$(EQUIV_REVD_DIR)/$$unit; \
+		echo "$$unit: reference of revision C, synthesis of revision D, job in $$dir"; \
+		mkdir -p $$dir/in; \
+		$(SYNTH) ref --top $$unit $(addprefix --lib ,$(SS_LIBS)) --findings $$dir/in/ref.findings -o $$dir/in/ref.v \
+			$(addprefix $(EQUIV_REVD_GOLDEN)/rtl/,$(EQUIV_REVD_FILES)) $(MACRO_MODELS) > $$dir/ref.log 2>&1 || { cat $$dir/ref.log; exit 1; }; \
+		perl -0pi -e 's/^(module\s+\w+\()(.*?\);\n)/$$1scan_en, $$2  input scan_en;\n/ms unless /^\s*input\s+scan_en\s*;/m' $$dir/in/ref.v; \
+		$(SYNTH) --top $$unit $(addprefix --lib ,$(SS_LIBS)) --mem-max-bits 8192 --registers keep --same-polarity --threads 4 \
+			--stages $$dir/in/stages -o $$dir/in/net.v $(addprefix $(EQUIV_REVD_DIR)/rtl/,$(EQUIV_REVD_FILES)) $(MACRO_MODELS) \
+			> $$dir/synth.log 2>&1 || { tail -n 20 $$dir/synth.log; exit 1; }; \
+		sed "s|@TOP@|$$unit|; s|@LIBS@|$(EQUIV_SS_LIB_LIST)|" tools/eqcheck_revd_wrappers.yaml > $$dir/job.yaml; \
+	done
+ifeq ($(EQUIV_REVD_BAD),1)
+	cd "$$(realpath $(EQUIV_REVD_DIR)/cpr_bank)" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Verdict|Found difference|suspect' run.log; \
+		[ $$status -eq 1 ] || { echo "the write clock gate enabled one cycle early was not found not equivalent (exit $$status)"; exit 1; }; }
+else
+	status=0; for unit in $(EQUIV_REVD_UNITS); do \
+		(cd "$$(realpath $(EQUIV_REVD_DIR)/$$unit)" && $(EQUIV) --config job.yaml > run.log 2>&1); result=$$?; \
+		echo "$$unit: $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(EQUIV_REVD_DIR)/$$unit/run.log)"; \
+		[ $$result -eq 0 ] || status=1; \
+	done; exit $$status
 endif
