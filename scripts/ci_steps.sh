@@ -57,6 +57,17 @@ revc_bench() {
   signoff_verdict build/ci/bench_revc.log signoff/idrija_cpr_revc.toml --only lock,design,bench --out build/signoff/ci_bench_revc -j "$threads"
 }
 
+# revision D's design description reads its patched copies
+revd_bench() {
+  make GRADE=revd revd-sources > build/ci/revd_sources.log 2>&1 || { cat build/ci/revd_sources.log; return 1; }
+  signoff_verdict build/ci/bench_revd.log signoff/idrija_cpr_revd.toml --only lock,design,bench --out build/signoff/ci_bench_revd -j "$threads"
+}
+
+revd_floorplan_check() {
+  GRADE=revd PLACED_DEF=build/revd/pnr/5_stitch.def SCAN_DEF=build/revd/pnr/2_scan.def RESULTS_DIR=build/revd/pnr \
+    openroad -no_init -exit scripts/check_floorplan.tcl
+}
+
 mkdir -p build/ci
 
 step "reference model self-test" python3 tests/gen/test_ref.py
@@ -75,6 +86,13 @@ step "flow to global placement and scan stitching" make stitch THREADS="$threads
 step "floorplan and scan check" floorplan_check
 step "equivalence of the placed netlist" make equiv EQUIV_NETLIST=build/pnr/5_stitch.v
 step "early sign-off on the placed design" signoff_verdict build/ci/early.log signoff/idrija_cpr.toml --early build/pnr/5_stitch.def -j "$threads"
+step "sign-off lock, design, bench, revision D" revd_bench
+step "equivalence of revision D's memory wrappers to revision C's" make equiv-revd-wrappers
+step "revision D flow to global placement and scan stitching" make GRADE=revd stitch THREADS="$threads"
+step "floorplan and scan check, revision D" revd_floorplan_check
+step "setup slack of revision D's memory clock gate enables at placement" make GRADE=revd gate-enable-slack
+step "equivalence of revision D's placed netlist" make GRADE=revd equiv EQUIV_NETLIST=build/revd/pnr/5_stitch.v
+step "early sign-off on revision D's placed design" signoff_verdict build/ci/early_revd.log signoff/idrija_cpr_revd.toml --early build/revd/pnr/5_stitch.def -j "$threads"
 
 echo
 for name in "${failures[@]}"; do

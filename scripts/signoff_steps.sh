@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # the whole sign-off: the command and the project's own checks on revision A, the ECO to revision
 # B and the same on it, and their hand-off views, with the fast grade's flow and checks beside them
-# in build/fast, and revision C's ECO on revision B with its checks once revision B is built. With
-# an argument (base, fast or revc) only that part runs.
+# in build/fast, revision C's ECO on revision B with its checks once revision B is built, and
+# revision D's flow and checks in build/revd. With an argument (base, fast, revc or revd) only that
+# part runs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,18 +15,21 @@ if [ "$part" = all ]; then
   fast_pid=$!
   SIGNOFF_PARTS=all bash "$0" revc > build/checks/revc_steps.log 2>&1 &
   revc_pid=$!
+  SIGNOFF_PARTS=all bash "$0" revd > build/checks/revd_steps.log 2>&1 &
+  revd_pid=$!
   SIGNOFF_PARTS=all bash "$0" base
   status=$?
   wait "$fast_pid" || status=1
   wait "$revc_pid" || status=1
+  wait "$revd_pid" || status=1
   total_passed=0
   total_failed=0
-  for other in fast revc; do
+  for other in fast revc revd; do
     echo
     echo "=== part $other (build/checks/${other}_steps.log)"
     grep -E '^(===|failed:|signoff:)' build/checks/${other}_steps.log
   done
-  for result in base fast revc; do
+  for result in base fast revc revd; do
     read -r passed failed < <(grep -E '^signoff: ' build/checks/${result}_steps.result 2>/dev/null | sed -E 's/signoff: ([0-9]+) passed, ([0-9]+) failed/\1 \2/')
     if [ -z "${passed:-}" ]; then
       echo "part $result left no result"
@@ -51,6 +55,7 @@ fi
 pnr=build/pnr
 fast=build/fast/pnr
 revc=build/revc/pnr
+revd=build/revd/pnr
 REVC_REFERENCE=build/revc/synth/idrija_cpr.v
 passed=0
 failed=0
@@ -118,7 +123,7 @@ design_checks() {
 pin_lists() {
   local status=0
   for list in build/handoff/reva/pins.csv build/handoff/revb/pins.csv build/handoff/revc/pins.csv \
-    build/fast/handoff/fast/pins.csv; do
+    build/fast/handoff/fast/pins.csv build/revd/handoff/revd/pins.csv; do
     if cmp doc/pins.csv "$list"; then
       echo "$list: the same as doc/pins.csv"
     else
@@ -128,9 +133,19 @@ pin_lists() {
   return $status
 }
 
-# the reset sweeps exceed the design description's twelve runs, so they run here at the grade's period
+# the reset sweeps (and revision D's rate_off) exceed the design description's twelve runs, so they
+# run here at the grade's period
 sweeps() {
-  make GRADE=$1 sim T=reset_both_sweep && make GRADE=$1 sim T=reset_gpu_sweep
+  local scenario
+  for scenario in reset_both_sweep reset_gpu_sweep "${@:2}"; do
+    make GRADE=$1 sim T=$scenario || return 1
+  done
+}
+
+# revision A's and revision D's power at TT on the workload by group, from their sign-off reports
+power_groups() {
+  wait_for build/checks/signoff_a.done build/checks/base_steps.result
+  python3 scripts/power_groups.py build/signoff/idrija_cpr build/signoff/idrija_cpr_revd
 }
 
 eco_estimate() {
@@ -146,6 +161,7 @@ if [ "$part" = base ]; then
 step "revision A flow to GDS" make final THREADS="$threads"
 # the sign-off command reads at most 4 cores, since a whole run needs most of the memory
 step "sign-off, revision A" signoff_verdict build/checks/signoff.log signoff/idrija_cpr.toml -j 4 "${record[@]}"
+touch build/checks/signoff_a.done
 step "floorplan and scan check, revision A" floorplan_check $pnr
 step "scan shift through every chain, revision A" make scan-shift SCAN_NETLIST=$pnr/final.v THREADS="$threads"
 step "four-state reset check, synthesized netlist" make reset-x-check
@@ -211,11 +227,34 @@ wait_for build/checks/reva_handoff.done build/checks/base_steps.result
 step "hand-off views of revision C" make handoff-revc THREADS="$threads"
 fi
 
+if [ "$part" = revd ]; then
+# revision D, a layout of its own from its patched sources in build/revd
+step "revision D's patched sources" make GRADE=revd revd-sources
+step "revision D flow to GDS" make GRADE=revd final THREADS="$threads"
+step "setup slack of the memory clock gates' enables at placement (report)" make GRADE=revd gate-enable-slack
+step "sign-off, revision D" signoff_verdict build/checks/signoff_revd.log signoff/idrija_cpr_revd.toml -j 4 "${record[@]}"
+step "equivalence of revision D's memory wrappers to revision C's" make equiv-revd-wrappers
+step "that equivalence finds a gate enabled one cycle early" make equiv-revd-wrappers EQUIV_REVD_BAD=1
+step "floorplan and scan check, revision D" floorplan_check $revd $revd revd
+step "scan shift through every chain, revision D" make GRADE=revd scan-shift SCAN_NETLIST=$revd/final.v THREADS="$threads"
+step "four-state reset check, revision D's synthesized netlist" make GRADE=revd reset-x-check
+step "reset sweeps and rate_off in the simulator, revision D" sweeps revd rate_off
+step "SLVT share, hold-buffer area, outline, revision D" design_checks $revd $revd revd
+step "clock slew at every clock pin, revision D" \
+  make GRADE=revd check-clock-slew LAYOUT_DEF=$revd/final.def SPEF_DIR=build/signoff/idrija_cpr_revd/parasitics
+step "power by group, revision A against revision D (report)" power_groups
+# its abstract is compared with revision A's
+wait_for build/checks/reva_handoff.done build/checks/base_steps.result
+step "hand-off views of revision D" make GRADE=revd handoff THREADS="$threads"
+step "routing margin, revision D (report)" make GRADE=revd route-margin THREADS="$threads"
+fi
+
 if [ "$part" = base ]; then
   # the other parts' hand-offs must be there for the pin lists
   wait_for build/checks/fast_steps.result build/checks/fast_steps.result
   wait_for build/checks/revc_steps.result build/checks/revc_steps.result
-  step "pin lists of revisions A, B and C and the fast grade" pin_lists
+  wait_for build/checks/revd_steps.result build/checks/revd_steps.result
+  step "pin lists of revisions A, B, C and D and the fast grade" pin_lists
 fi
 
 echo
