@@ -97,7 +97,10 @@ help:
 	@echo "make handoff-revc  the same views of revision C, with the spare cells its ECO used marked, after its sign-off"
 	@echo "make revc-sources | revc-sim T=NAME | revc-sim-b T=NAME | revc-cases-check  revision C's patched sources and scenarios"
 	@echo "make revc-ready-slack  setup at SS from frag_rate into the ready group, revisions B and C, on their sign-off extractions"
+	@echo "make worst-paths   the worst setup endpoints at SS of the finished layout, on its sign-off extraction"
+	@echo "make equiv-revd-wrappers  revision D's memory wrappers against revision C's (EQUIV_REVD_BAD=1: the bad gate)"
 	@echo "GRADE=fast       any flow target for the fast grade (gpu_clk 0.9 ns) in build/fast; make GRADE=fast final"
+	@echo "GRADE=revd       any flow target for revision D in build/revd; make GRADE=revd revd-sources | final | gate-enable-slack | handoff"
 
 # reference model and scenarios
 .PHONY: cases model-test

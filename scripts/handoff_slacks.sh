@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# usage: scripts/handoff_slacks.sh BUILD [reva|revb|revc|fast], for example build_rel12 reva or build/fast fast
+# usage: scripts/handoff_slacks.sh BUILD [reva|revb|revc|fast|revd], for example build_rel12 reva or build/fast fast
 set -euo pipefail
-folder=${1:?usage: $0 BUILD [reva|revb|revc|fast]}/handoff/${2:-reva}
+folder=${1:?usage: $0 BUILD [reva|revb|revc|fast|revd]}/handoff/${2:-reva}
 
 # first match of a pattern, or a failure that names the figure and the file
 figure() {
