@@ -11,8 +11,9 @@ made after the first routed runs, was checked against the requirements and the m
 form the fourth table. The pin plan and fixed outline of release 1.1 were checked the same way, and their cases
 form the fifth table (rows 24 to 28 are findings 17 to 21 of the Idrija-CPR plan review, section "Review of the
 pin plan"). The fast grade of release 1.2 follows (rows 29 to 35 are findings 22 to 28, section "Review of the
-fast grade"), and last the spare cells of release 1.3 with revision C of release 1.4 (rows 36 to 40 are
-findings 29 to 33, section "Review of the spare cells and revision C").
+fast grade"), then the spare cells of release 1.3 with revision C of release 1.4 (rows 36 to 40 are
+findings 29 to 33, section "Review of the spare cells and revision C"), and last revision D of release 1.5
+(row 41 is finding 34, section "Review of revision D").
 
 .. list-table:: Architecture cases
    :header-rows: 1
@@ -423,3 +424,32 @@ findings 29 to 33, section "Review of the spare cells and revision C").
      - Release 1.4's revision C. make equiv-revc proves revision C equal to revision B wherever the kill
        term is false, and fails on a copy whose decode leaves out MODE[2] (run E4; both run in make
        signoff, run C9). rate_off's first tile runs mode 6 with RATE_ENABLE at 0.
+
+.. list-table:: Revision D cases (release 1.5)
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - The memory clock gate is an ICGx1, and the first plan put it on the memory clock pin in place of the
+       memory clock buffer. At the pin's 25 fF its output transition is about 357 ps at SS (220 ps at TT,
+       150 ps at FF) against 60 ps, and the gate cells are on the repair's dont_use list, so all 34 pins
+       would fail at sign-off. Its 184 ps of delay would also put the memory pins some 85 ps behind their
+       launching registers with release 1.4's tap search, and hold at some 2,400 memory inputs would fall to
+       delay cells. The clock tree stage of release 1.4 also moves every memory clock pin onto a new
+       ungated buffer, which would remove the gating unseen.
+     - serious
+     - The gate drives the pin through revision A's memory clock buffer (BUFx16f, SLVT). The clock tree
+       stage takes the gate's clock pin, not the memory's, off the clock net, places gate and buffer beside
+       the pin, feeds the gate from a tap chosen for the 55 ps lead at SS with the gate and buffer inside
+       the lead, and reads the slew at the gate's output and at the pin.
+     - Release 1.5's revision D. The clock tree stage (flow/cts.tcl) writes reports/cts_memory_gates.rpt
+       with each memory pin, its gate, its arrival at SS and the slew at the gate's output and at the pin,
+       and fails when a memory clock pin is reached by no gate (run D1: 41.9 to 44.9 ps at the gates'
+       outputs, 20.1 to 22.8 ps at the pins, on placement estimates). The own clock slew check reads every
+       clock pin against 60 ps in every corner and mode, the gates and the memory pins included (13,471
+       pins, worst 58.8 ps at SS on a tree net), and the sign-off command's electrical check passed (run D2).

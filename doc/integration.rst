@@ -163,10 +163,11 @@ clocks need no phase relation during shift. The chain order is fixed by the layo
 Hand-off
 --------
 
-Three revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
+Four revisions are delivered in the same outline and pins. Revision A signs off at the base targets. Revision B is
 an ECO on revision A's routed database for 10 ps of hold uncertainty and 100 ps of data transition, proved
 equivalent to revision A. Revision C is a metal-only functional change on revision B's routed database (section
-"Revision C" below). The ECO touched 1,327 of revision A's 76,398 placed cells (1.74%), against a limit of
+"Revision C" below), and revision D a full-layer stepping with revision C's function and gated memory clocks
+(section "Revision D" below). The ECO touched 1,327 of revision A's 76,398 placed cells (1.74%), against a limit of
 3%: it added 661 cells, resized 573 and moved 93 to legalize, and removed none, and left every spare cell in place (run C8).
 
 ``make handoff`` writes the views of revision A to ``build/handoff/reva/`` and those of revision B to
@@ -406,6 +407,34 @@ behaviour with the rate image disabled selects keep (mode 0) instead.
 B's. Its spare list marks the 22 cells that the change uses. The timing views differ from revision B's only on
 the frag_rate inputs, which now pass a buffer and an AND function of the spare cells on their way to the same
 registers.
+
+Revision D
+~~~~~~~~~~
+
+Revision D (release 1.5) is the fourth stepping of the base product, a full-layer stepping that drops into the
+place of revisions A to C. It has the same outline, keep-out, pins and pin list, the same ports, scan ports and
+modes, and the same port budgets and supply pins. Its function is revision C's, with the kill term in the RTL,
+so a driver that wants revision B's behaviour with the rate image disabled selects keep (mode 0), as for
+revision C. It is held to the second stepping's 10 ps of hold uncertainty and 100 ps of data
+transition.
+
+Power is what changes for the top level. Every memory clock pin runs only in the cycles in which its memory is
+written or read (Idrija-CPR specification, section "Revision D"), and the block draws 87.4 mW at TT on the
+workload (an estimate on the memories' typical-only views, run D2), against 141.1 mW for revisions A to C (run
+C9) and the specification's goal of at most 105 mW. The grid's drop is counted as before, with each memory at
+its specified power, and falls from 2.00% to 1.13% of the supply. Revision D is a new layout, so its scan chain order, clock insertion and port arcs are its own, and the
+top level must take them from its views. ``scripts/handoff_slacks.sh build/revd revd`` prints them. In func mode
+gpu_clk's mean register arrival is 271.9 ps at SS, 211.7 ps at TT and 180.7 ps at FF (insertion 180.7 to
+296.1 ps at SS), and the view sessions' worst setup slack is +21.3, +166.7 and +243.4 ps (run D2's layout).
+
+``make GRADE=revd handoff``, after revision D's sign-off and once revision A's views are there, writes its
+views to ``build/revd/handoff/revd/`` with the file names of the table above: the layout ``revd.gds``, the
+abstract, the functional and shift Liberty at SS, TT and FF (each corner in a session of its own), the netlist,
+the extraction of each corner, the two constraint files with revision B's figures, the pin list and the spare
+list.
+The target fails unless the abstract's outline and pins equal revision A's and the pin list equals
+doc/pins.csv. The spare list marks no cell as used, because the change that revision C made in spare cells is
+part of revision D's RTL.
 
 Duties of the top level
 -----------------------

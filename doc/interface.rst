@@ -292,6 +292,10 @@ both axes and the combiner runs as COMBINE.MODE says. Replace and min then give 
 the draw rate as in revisions A and B and the fast grade. With RATE_ENABLE at 1 nothing changes. The
 specification's section "Revision C" gives the kill term that selects the rule.
 
+Revision D (release 1.5) is a full-layer stepping with revision C's function in its RTL. Its ports, their
+timing and their behaviour are revision C's, cycle for cycle, on the same pins. It differs from revision C only
+in power, as the specification's section "Revision D" describes.
+
 The combined rate is then reduced in aspect. If w - h = 2 then w becomes 1 (4x1 to 2x1), and if h - w = 2 then
 h becomes 1 (1x4 to 1x2). The footprint is W x H = 2^w x 2^h, one of 1x1, 2x1, 1x2, 2x2, 4x2, 2x4 and 4x4.
 
@@ -462,8 +466,8 @@ Where requests meet
        beat of a tile is offered governs that tile.
    * - COMBINE or CTRL.RATE_ENABLE written
      - Applies to every tile that opens after PENDING reads 0. A tile that opens between the write and then
-       uses the old or the new value for all of its beats. In revision C this holds for the rule of a disabled
-       rate image as well, since it follows the applied set.
+       uses the old or the new value for all of its beats. In revisions C and D this holds for the rule of a
+       disabled rate image as well, since it follows the applied set.
    * - CLEAR written
      - A CLEAR applied before tile n opens is written by tile n's drain and is first seen as the background of
        tile n+1. When the same set raises CTRL.ENABLE, the clear pass writes it and tile n already shows it. A

@@ -814,6 +814,163 @@ scripts/mask_compare.py fails the stage if a component differs from revision B's
 M9; the sign-off command's frozen check holds the base layers and V5 to M9. Revision C keeps revision B's
 constraint copies and targets (10 ps of hold uncertainty, 100 ps of data transition).
 
+Revision D
+----------
+
+Revision D is the fourth stepping of the base product, a full-layer stepping. It takes revision C's function
+into the RTL and gates the clock pin of every memory by that memory's port enable, to bring the block's power
+on the workload at TT from revision A's 141.1 mW (run C9) under the goal of 105 mW. It is a new
+layout in release 1.4's outline, with the same macro positions, pins, pin list and spare plan, and it is held
+from the start to the second stepping's 10 ps of hold uncertainty and 100 ps of data transition. Its ports,
+modes and scan ports are revision C's, and so is its behaviour at every port, cycle for cycle. Revisions A to
+C and the fast grade keep their sources and layouts.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+In revisions A to C the 34 memory clock pins run in every cycle, although a memory acts at an edge only when
+its enable is high. In revision D each memory wrapper puts a clock gate (cpr_icg) in front of every clock pin
+of its memory, enabled by the signal that the memory samples as the enable of that port. The gate latches its
+enable while the clock is low, so the pin rises at an edge exactly when the memory's enable is high at that
+edge. The stored words and the read data are therefore revision C's in every cycle, and the memory holds its
+read data between reads as before.
+
+.. list-table:: Memory clock gates
+   :header-rows: 1
+   :widths: 20 22 8 50
+
+   * - Pin
+     - Gate
+     - Enable
+     - Source of the enable
+   * - wclk of each bank (16)
+     - u_wclk_icg in cpr_sram_tile
+     - wen
+     - wen_q, the enable of the bank's C6 write register in cpr_bank, high for a write from the pipeline and
+       for a clear write of the drain or the clear pass. It is launched beside the memory.
+   * - rclk of each bank (16)
+     - u_rclk_icg in cpr_sram_tile
+     - ren
+     - rd_en, the store's registered read enable for that bank (rd_en_q in cpr_store). It is launched in the
+       store on the east strip and crosses the bank field.
+   * - clk of each rate memory (2)
+     - u_clk_icg in cpr_sram_rate
+     - ce
+     - mem_ce of the rate unit, high for a fill write or a record load on that memory. It is decoded in
+       cpr_rate beside the rate memories.
+
+Each memory gate takes scan_en as its test enable, like every stage gate, so all 34 memory clocks run in every
+shift cycle as they do in revisions A to C, and follow their enables whenever scan_en is 0. The wrappers gain a
+scan_en input for this, which cpr_bank and idrija_cpr connect to the port. A memory gate is not opened while
+the domain's reset is asserted, unlike a stage gate, because a memory holds nothing that the reset clears.
+
+Each wrapper asserts, for each of its gates, that in a functional cycle the memory's clock pin rises exactly
+when its enable is high. The bank's write-conflict assertion in cpr_bank is judged only once the synchronized
+reset is known to be 1 (``disable iff (rst_n !== 1'b1)``), so it no longer fails at the first edges of a
+four-state run while that reset is still unknown. Revisions A to C keep the released form, as the testbench
+document describes.
+
+Sources
+~~~~~~~
+
+``make GRADE=revd revd-sources`` copies the released RTL, reference model, scenario generator and testbench
+into build/revd and applies revision C's three patches and then revision D's own. The model, the scenarios and
+the testbench are revision C's, so the workload that gives the switching activity for power is revision C's
+as well. Every flow target run with ``GRADE=revd`` builds revision D in build/revd, from revision B's
+constraint copies.
+
+.. list-table:: Revision D sources
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - eco/revd_rtl.patch
+     - The memory clock gates and their assertions in cpr_sram_tile and cpr_sram_rate, scan_en to the wrappers
+       in cpr_bank and idrija_cpr, and the disable of the bank's write-conflict assertion.
+   * - designs/idrija_cpr_revd.json
+     - The design description, with the patched copies, revision C's scenario folder (build/revd/cases) and
+       the same twelve runs as revision C's.
+   * - signoff/idrija_cpr_revd.toml
+     - The sign-off configuration of level idrija_cpr_revd, with the two reset sweeps and rate_off as a second
+       bench. It includes the locked signoff/idrija_cpr_revd.limits.toml, which holds release 1.4's limits at
+       1.0 GHz with 10 ps of hold uncertainty and 100 ps of data transition, and the goal power_mw of at most
+       105.
+
+Clock tree and enable timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gpu_clk tree is built as revision A's (section "Clock tree"), with the memory pins behind their gates. The
+clock tree stage (flow/cts.tcl) takes each gate's clock pin, and not the memory's, off the clock net before the
+tree is built. After the tree it places each gate beside its memory pin with a memory clock buffer between
+them, a BUFx16f in SLVT like revision A's, because an ICGx1 alone would take the pin's 25 fF to about 357 ps of
+transition at SS. Both gates of a bank, or the one gate of a rate memory, are fed from a BUFx12f at a tree tap
+chosen so that the memory pins lead the registers that launch into them by 55 ps at SS, as in revision A, with
+the delay of the gate and the buffer inside that lead. The stage writes reports/cts_memory_gates.rpt with each
+memory pin, its gate, its arrival at SS and the slew at the gate's output and at the pin. It fails if a memory
+clock pin is reached by no gate, or if a gate is found in a grade without memory clock gates. The first tree
+read 42 to 45 ps at the gates' outputs and 20 to 23 ps at the memory pins (placement estimates), against the
+clock transition limit of 60 ps. In the released layout six memories lead by 18.9 to 33.9 ps at SS rather than
+55 ps, because the tap search leaves room for one buffer and not for the gate as well, and hold at every
+memory input still holds 10 ps at FF (run D2).
+
+A gate checks its enable at its own clock pin, which leads the registers by the memory lead and the delay of
+the gate and its buffer, so an enable has about 120 ps less of the cycle at SS than a path between registers.
+scripts/gate_enable_slack.tcl reads the setup slack of every gate's enable on the placed layout with the
+gate's clock taken 120 ps early. At the first placement the worst was +373.4 ps at SS, at the rate
+memories, and the banks' enables had +471 ps or more. On the final layout the sign-off command times every
+enable against the gate cell's own checks in every mode and corner.
+
+Power
+~~~~~
+
+The memories' views charge 1.345 pJ at each edge of a memory clock pin, rising or falling, whatever the
+enables do. These views are typical-only, so every figure below is an estimate.
+
+.. list-table:: Memory clock power on the workload at TT (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - One free-running memory clock pin
+     - 2.69 mW
+     - 2 edges x 1.345 pJ at 1.0 GHz
+   * - 34 free-running pins, revisions A to C
+     - 91.5 mW
+     - 34 x 2.69 mW, of revision A's 141.1 mW (120.1 mW of it in the memories, run C9)
+   * - Bank write clock
+     - 256 of 393 cycles
+     - 128 fill writes and 128 clear writes of the drain in a tile period at full rate
+   * - Bank read clock
+     - 128 of 393 cycles
+     - 256 drain beats, each reading 8 of the 16 banks
+   * - Rate memory clock
+     - about 2% of cycles
+     - one record in every second tile period, 8 fill writes and 8 reads, 16 of 786 cycles
+   * - Saved in steady full-rate tiles
+     - about 49 mW
+     - 15.0 mW on wclk (16 x 2.69 mW x 137/393), 29.0 mW on rclk (16 x 2.69 mW x 265/393) and 5.3 mW on the
+       rate memories (2 x 2.69 mW x 0.98)
+   * - Saved on the workload
+     - about 53 mW
+     - the same duties, with every memory clock stopped in the workload's idle cycles
+   * - Block power on the workload
+     - 88 to 92 mW
+     - 141.1 mW less 49 to 53 mW, against the goal of 105 mW
+
+The figures leave out the gates themselves, whose clock pins still run in every cycle. The sign-off command's
+power check on revision D's final layout gives 87.4 mW, 65.2 mW of it in the memories (26 mW specified and
+36.6 mW at the clock pins), against 141.1 mW in revision A; on the workload a bank's wclk runs in 57.7% of
+the cycles and its rclk in 27.1% (run D2).
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off command proves revision D's netlist equal to its RTL. The project's own check proves revision
+D's changed wrappers, cpr_sram_tile and cpr_sram_rate, equal to revision C's with the memories' behavioural
+models inside, so that the gated clock pins are shown to change no stored word and no read data. The check is
+seen to fail on a copy in which a gate's enable is taken one cycle early.
+
 Modes and scan
 --------------
 
