@@ -363,6 +363,26 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router, 0 in drc
      - 10,855 (A), 10,902 (B and C), 11,997 (fast)
      - `Release run of release 1.4 <c9_release.rst>`_
+   * - D1
+     - e715152 (work tree before the commit)
+     - revision D, global route of the route stage, with placement trials
+     - -13.9 at placement; +7.2 after the tree (kept trial)
+     - 0 after the tree
+     - +5.6 after the tree
+     - 4 tracks first (store strip); none with the kept density caps
+     - not routed
+     - 12,064 after the tree
+     - `Revision D's first layout and its routing caps <d1_revd_first_layout.rst>`_
+   * - D2
+     - e715152 (work tree before the commit)
+     - revision D, GDS and whole sign-off (not recorded)
+     - +13.7 (sign-off)
+     - 0
+     - +2.8 at FF (10 ps)
+     - none in the last global route
+     - 0 router, 0 in drc
+     - 12,189
+     - `Revision D's first sign-off and its power <d2_revd_first_signoff.rst>`_
 
 Stage positions
 ---------------
@@ -370,7 +390,9 @@ Stage positions
 The median position (x, y in um) of each pipeline stage's registers in the placed layout, from
 scripts/stage_positions.tcl (the place stage writes it to reports/stage_positions.rpt). The stages
 are not held by the floorplan (run P3), so a netlist change can move them. Run C9's layouts are
-those of run C8, so their positions are the C8 columns.
+those of run C8, so their positions are the C8 columns. Revision D's placement (run D2, with its
+density caps) puts its stages where the fast grade's are, with the crossbar's C3 stage in the
+centre of the core rather than beside the fragment input.
 
 .. list-table::
    :header-rows: 1
@@ -380,14 +402,17 @@ those of run C8, so their positions are the C8 columns.
      - C7, fast grade
      - C8, revision A
      - C8, fast grade
+     - D2, revision D
    * - Fragment input, C0
      - 10.1, 169.4
      - 11.1, 171.0
      - 10.4, 169.7
      - 10.9, 156.5
+     - 10.5, 157.8
    * - Rate record (held)
      - 21.2, 97.6
      - 24.7, 97.6
+     - 21.2, 97.6
      - 21.2, 97.6
      - 21.2, 97.6
    * - Expander, C2
@@ -395,26 +420,31 @@ those of run C8, so their positions are the C8 columns.
      - 32.9, 168.3
      - 25.4, 167.0
      - 36.9, 149.4
+     - 36.5, 149.4
    * - Crossbar, C3
      - 28.5, 158.4
      - 22.1, 160.4
      - 28.8, 157.5
      - 47.0, 124.1
+     - 54.3, 126.8
    * - Crossbar, C4 colors
      - 73.9, 61.8
      - 68.7, 51.7
      - 72.0, 62.1
      - 67.6, 53.2
+     - 72.8, 59.5
    * - Merge, C4
      - 40.0, 119.7
      - 39.4, 117.3
      - 40.2, 120.2
      - 42.0, 136.5
+     - 42.0, 138.1
    * - Merge, C5
      - 76.8, 56.8
      - 77.5, 54.9
      - 75.9, 58.5
      - 68.1, 49.3
+     - 64.5, 59.5
 
 Between C7 and C8 the netlists are the same, and the spare cells and the rate memories' new place
 moved the fast grade's crossbar C3 stage by 44 um and its merge C4 stage by 19 um, which the
