@@ -32,18 +32,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=rates",
-      "+test=conflicts",
-      "+test=overdraw",
-      "+test=rate_ring",
-      "+test=backpressure",
-      "+test=config",
-      "+test=reset_gpu",
-      "+test=reset_cfg",
-      "+test=reset_both",
-      "+test=reset_transfer",
-      "+test=first_access"
+      "+test=workload +cases=build/revd/cases",
+      "+test=rates +cases=build/revd/cases",
+      "+test=conflicts +cases=build/revd/cases",
+      "+test=overdraw +cases=build/revd/cases",
+      "+test=rate_ring +cases=build/revd/cases",
+      "+test=backpressure +cases=build/revd/cases",
+      "+test=config +cases=build/revd/cases",
+      "+test=reset_gpu +cases=build/revd/cases",
+      "+test=reset_cfg +cases=build/revd/cases",
+      "+test=reset_both +cases=build/revd/cases",
+      "+test=reset_transfer +cases=build/revd/cases",
+      "+test=first_access +cases=build/revd/cases"
     ]
   },
   "spec": "doc/specification.rst",

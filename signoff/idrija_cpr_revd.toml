@@ -82,9 +82,11 @@ names = ["frag_x[0]", "frag_x[6]", "frag_y[0]", "frag_y[6]"]
 reason = "bit 0 of each lane's quad origin never matters, since a quad covers at least 2 x 2 fine pixels and its origin is aligned down to that size"
 
 # the reset sweeps and rate_off would pass the design description's twelve runs, so they stand as
-# a second bench, which the mutant and coverage checks run
+# a second bench, which the mutant and coverage checks run. Revision C's testbench reads
+# build/revc/cases unless +cases names another folder, so every run names revision D's.
 [[extra_bench]]
 top = "cpr_tb"
 files = ["build/revd/tb/cpr_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_both_sweep", "+test=reset_gpu_sweep", "+test=rate_off"]
+plusargs = ["+test=reset_both_sweep +cases=build/revd/cases", "+test=reset_gpu_sweep +cases=build/revd/cases",
+            "+test=rate_off +cases=build/revd/cases"]
