@@ -383,6 +383,16 @@ what the run decided, with lines from its reports. Slack is at the slow corner (
      - 0 router, 0 in drc
      - 12,189
      - `Revision D's first sign-off and its power <d2_revd_first_signoff.rst>`_
+   * - C10
+     - 027b5c1
+     - GDS of revisions A to D and the fast grade, whole sign-off of all five, own checks, hand-offs (make signoff, recorded)
+     - +13.5 (A), +14.6 (B), +16.0 (C), +13.7 (D), +9.2 (fast, 0.9 ns)
+     - 0
+     - +6.7 at FF (A, 5 ps), +4.6 (B), +5.0 (C), +2.8 (D), +5.3 (fast, 10 ps)
+     - none in the last global route; margin 0 (A, D), under 1 point (fast)
+     - 0 router, 0 in drc
+     - 10,855 (A), 10,902 (B and C), 12,189 (D), 11,997 (fast)
+     - `Release run of release 1.5 <c10_release.rst>`_
 
 Stage positions
 ---------------

@@ -5,7 +5,10 @@ Run D2 is ``make GRADE=revd final`` (eight threads) with the density caps and th
 run D1, then ``signoff run signoff/idrija_cpr_revd.toml -j 4`` on its layout. The scripts are
 those of commit e715152; the same tree stage, rerun at that commit, wrote the same 6_cts.def
 byte for byte. The command passed 28 checks and failed only the record check, since
-runs/signoff.csv had no row for idrija_cpr_revd yet (a release run with ``--record`` writes it):
+runs/signoff.csv had no row for idrija_cpr_revd yet (a release run with ``--record`` writes it).
+Its bench runs read build/revc/cases, revision C's scenario folder, which holds the same files as
+revision D's; the first release run found no such folder, and the runs now name build/revd/cases
+(run C10):
 
 ::
 

@@ -64,3 +64,19 @@ idrija_cpr_fast,setup_slack_ns,0.009208
 idrija_cpr_fast,synth_cells,55821
 idrija_cpr_fast,timed_endpoints,52983
 idrija_cpr_fast,wire_length_um,839973
+idrija_cpr_revd,bench_drain_cycles,256
+idrija_cpr_revd,bench_fill_cycles,128
+idrija_cpr_revd,bench_latency_cycles,12
+idrija_cpr_revd,cell_area_um2,12188.7
+idrija_cpr_revd,core_area_um2,30684.5
+idrija_cpr_revd,die_area_um2,32223
+idrija_cpr_revd,excepted_endpoints,1328
+idrija_cpr_revd,exceptions,26
+idrija_cpr_revd,hold_slack_ns,0.002823
+idrija_cpr_revd,max_delays_ns,23
+idrija_cpr_revd,period_ns,1
+idrija_cpr_revd,power_mw,87.4407
+idrija_cpr_revd,setup_slack_ns,0.013718
+idrija_cpr_revd,synth_cells,55690
+idrija_cpr_revd,timed_endpoints,53050
+idrija_cpr_revd,wire_length_um,873090
