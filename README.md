@@ -21,7 +21,7 @@ The pictures are revision A's routed layout from the release run C9 (commit 221d
 
 ## Status
 
-Release 1.5. Revisions A and B at 1.0 GHz, revision C (the metal-only functional change on revision B), revision D (the full-layer stepping with gated memory clocks) and the fast grade (idrija_cpr_fast, gpu_clk 0.90 ns) are built in the same outline, memory columns and pins: `make signoff RECORD=1` on a clean checkout of commit 5f81180 (run C10; the later commits add run records, the README and revision D's picture) gave SIGNOFF PASS for revision A (28 checks passed), revision B (29), revision C (29), revision D (28) and the fast grade (28), and all of the project's own checks and steps passed (`signoff: 57 passed, 0 failed`). Revision B was proved equal to revision A, revision C to its patched RTL's netlist and to revision B wherever its kill term is false, revision D to its RTL (the sign-off command's equivalence) and its memory wrappers to revision C's (`make equiv-revd-wrappers`), and the pin lists of all five equal doc/pins.csv. It took 9,174 s (153 minutes), with the fast grade's and revision D's parts beside revision A's, revision C's beside revision B's, eight threads for each flow and four for each sign-off run, at most two sign-off runs at once. `signoff run --release` on the same build, each configuration with its own output folder and in one of the same two sign-off slots, gave SIGNOFF PASS for revision A (29 checks, the record check among them), revision B (30 checks), revision C (30 checks), revision D (29 checks) and the fast grade (29 checks). The figures below come from that run; revisions A, B and C and the fast grade are byte for byte release 1.4's layouts, and revision D's is run D2's.
+Release 1.5. Revisions A and B at 1.0 GHz, revision C (the metal-only functional change on revision B), revision D (the full-layer stepping with gated memory clocks) and the fast grade (idrija_cpr_fast, gpu_clk 0.90 ns) are built in the same outline, memory columns and pins: `make signoff RECORD=1` on a clean checkout of commit 027b5c1 (run C10; the later commits add run records, the README and revision D's picture) gave SIGNOFF PASS for revision A (28 checks passed), revision B (29), revision C (29), revision D (28) and the fast grade (28), and all of the project's own checks and steps passed (`signoff: 57 passed, 0 failed`). Revision B was proved equal to revision A, revision C to its patched RTL's netlist and to revision B wherever its kill term is false, revision D to its RTL (the sign-off command's equivalence) and its memory wrappers to revision C's (`make equiv-revd-wrappers`), and the pin lists of all five equal doc/pins.csv. It took 9,174 s (153 minutes), with the fast grade's and revision D's parts beside revision A's, revision C's beside revision B's, eight threads for each flow and four for each sign-off run, at most two sign-off runs at once. `signoff run --release` on the same build, each configuration with its own output folder and in one of the same two sign-off slots, gave SIGNOFF PASS for revision A (29 checks, the record check among them), revision B (30 checks), revision C (30 checks), revision D (29 checks) and the fast grade (29 checks). The figures below come from that run; revisions A, B and C and the fast grade are byte for byte release 1.4's layouts, and revision D's is run D2's.
 
 What changed against release 1.4 (commit 6e910fd, run C9), and why:
 
