@@ -352,8 +352,11 @@ Every data input that the block reads has a setup and a hold arc, and gpu_rst_n 
 only. frag_x[0], frag_x[6], frag_y[0] and frag_y[6] have no arc because the block never reads them, and scan_en and
 test_mode have none because they are constant in functional mode. The views also carry combinational arcs from
 gpu_rst_n to frag_ready, rate_ready and store_valid, and from cfg_rst_n to reg_ack and reg_rdata. They run
-through the test-mode bypass of each reset synchronizer, which test_mode = 0 blocks logically but not for a timer. The
-shift views carry the same kinds of arcs. In them the functional inputs also have setup and hold arcs, because the
+through the test-mode bypass of each reset synchronizer, which test_mode = 0 blocks logically but not for a timer.
+In functional mode these five outputs fall when their reset pin falls, asynchronously to every clock, through
+the asynchronous clear of the synchronizer's first flops, its live output and the AND gate at each port. The
+views do not carry that delay, so the top level must treat that fall as asynchronous to the neighbours' clocks.
+The shift views carry the same kinds of arcs. In them the functional inputs also have setup and hold arcs, because the
 scan flops keep a check on their data pin that does not depend on the scan enable.
 
 Constraints

@@ -343,7 +343,11 @@ the cycle that ends at t.
   or not the pipeline stalls. k is computed from each lane's own combined rate in the cycle of acceptance.
 - No bank conflict holds the pipeline.
 - The input buffer (two skid entries and the input register) holds at most two beats after t. This condition is
-  a guard. The protocol model of the pipeline, which leaves it out, shows that the buffer never overflows.
+  needed, because after a bank conflict the hold of k-1 cycles can end while C1 to C4 are held.
+
+C0 passes its beat to C1 at an edge without a stall at which C1 is empty or loads its beat's last piece into
+C2. An accepted beat goes straight into C0 when the skid is empty and C0 is empty or passes its beat on at that
+edge, stall or not, and into the skid otherwise.
 
 No accepted beat is lost or reordered.
 
@@ -366,7 +370,10 @@ L2 starts again with the record of the next tile that the export will send.
 The block stores up to 64 records ahead of the loader. rate_ready is low while that ring is full, and the link
 takes at most one beat every four cycles. While no tile runs the block holds at most 66 records, 64 in the ring
 and one each in the next and current record registers, so rate_ready is low for the first beat of the 67th. A
-tile whose record has not arrived is held off by frag_ready.
+tile whose record has not arrived is held off by frag_ready. When a tile waits for its record, frag_ready can
+rise at the 16th edge after the edge that accepts the record's second beat. rate_ready is 1 in a cycle exactly
+when the ring has room for a beat (fewer than 128 beats held) and the fill buffer is empty or writes its last
+word at the edge that ends that cycle.
 
 Store link
 ----------
@@ -383,7 +390,8 @@ The requester raises reg_req with reg_we, reg_addr and reg_wdata stable and hold
 reg_ack = 1. The access completes at the edge at which reg_req and reg_ack are both 1. reg_ack is registered, and
 its next value is reg_req & ~reg_ack, so a request is acknowledged in the cycle after it is first seen, and a
 request held past the completing edge is taken again as a new access every second cycle. A write takes effect
-at the completing edge. A read returns its data on reg_rdata in the cycle in which reg_ack is 1.
+at the completing edge. While reg_ack is 1, reg_rdata holds the addressed register's value from the cycle
+before reg_ack rose, for a write as well as a read.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -452,10 +460,11 @@ Where requests meet
      - The later beat's color is kept.
    * - Two pixels of different words on one bank in one cycle
      - The older word is written first and the younger is replayed in a later cycle. Only the timing changes.
+       Only covered pixels take part.
    * - A beat offered while frag_ready is 0
      - It waits. The block takes it at a later edge with frag_ready 1.
    * - Fill and loader on one rate memory in one cycle
-     - The loader reads first and the fill write waits. rate_ready is low while the fill buffer is occupied.
+     - The loader reads first and the fill write waits, with rate_ready low while it waits.
        Records and their order are unchanged.
    * - A record that arrives after its tile's first beat is offered
      - frag_ready stays low until the record is loaded. No tile ever uses another tile's record.

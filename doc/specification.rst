@@ -75,7 +75,8 @@ piece is in C2 after A+2.
        holding the combined rate. frag_ready is a register here.
    * - C1
      - cpr_rate
-     - Plain register stage that keeps the stage count.
+     - Plain register stage that keeps the stage count. It holds a beat until the beat's last piece has been
+       loaded into C2.
    * - C2
      - cpr_expand
      - Footprint, origin alignment, coverage masking, slot allocation by prefix count. A beat of more than
@@ -132,9 +133,10 @@ marker are written at every edge.
 
 An accepted beat goes straight into the C0 register when the skid is empty and C0 loads at that edge.
 Otherwise it is written to the tail of the skid. C0 loads from the skid head before it takes a beat from the
-port, so beats keep their order. The stall, the hold of k-1 cycles and the store interlock below keep the
-skid from overflowing. frag_ready also falls when C0 and the skid would hold more than two beats after the
-edge. This term is a guard, and the pipeline model, which leaves it out, shows that the skid never overflows.
+port, so beats keep their order. The stall, the hold of k-1 cycles, the store interlock below and a fill-level
+term keep the skid from overflowing: frag_ready also falls when C0 and the skid would hold more than two beats
+after the edge. This term is needed, because after a bank conflict the hold of k-1 cycles can end while C1 to
+C4 are held.
 
 Merge outputs and color path
 ----------------------------
@@ -268,8 +270,9 @@ A+k and needs C2 at A'+2 >= A+k+2, one edge after the last piece of the previous
 waits for C2, so the bound holds for every stream that has had no conflict since the pipeline was last empty.
 
 After a conflict the bound holds again only once the pipeline has emptied. The hold of k-1 cycles counts every
-cycle, stalled ones included, so a beat accepted in a stall cycle waits in the skid, and a later beat can wait
-in C1 behind a beat of two or more pieces. Beats still keep their order and data. latency_cycles rests on the
+cycle, stalled ones included, so a beat accepted in a stall cycle goes into C0 if C0 and the skid are empty and
+otherwise waits in the skid, and a later beat can wait in the skid or C0 while a beat of two or more pieces is
+split out of C1. Beats still keep their order and data. latency_cycles rests on the
 same condition.
 
 A ready that counted the beat only one cycle later would let a second beat in at A+1. With two 4x4 beats accepted
@@ -1172,7 +1175,8 @@ proportion to their lengths, and the scan stitcher cuts the flops into strips fr
 chain a strip in the order of the chains' pins, with both ends of each chain at its north end. The cfg_clk
 chain runs from and back to the south edge beside the register port. The gpu_clk reset synchronizer is held
 at mid-height, 8 um west of the bank field, through global placement, because its input comes from the north
-edge and its live output gates the handshake outputs on three edges within the reset's 1 ns bound.
+edge within the reset's 1 ns bound, which covers the wire from the pin to the synchronizer, and its live
+output gates the handshake outputs on three edges.
 
 
 Clock tree
@@ -1388,13 +1392,14 @@ settled the following rules, which are stated above. Each is given with the case
   ENABLE is 0 until the set arrives.
 - An accepted beat enters the C0 register directly when the skid is empty and C0 loads. A beat that always
   passed through the skid would take one more cycle, and a four-piece beat would miss the ten-cycle bound.
-- The stall, the hold of k-1 cycles and the store interlock keep the skid from overflowing. The model leaves
-  out the fill-level term of frag_ready and asserts that the skid never overflows, so that term is a guard.
+- The model leaves out the fill-level term of frag_ready and asserts that the skid never overflows, and its
+  short streams do not reach the overflow. The term is needed, because after a bank conflict the hold of k-1
+  cycles can end while C1 to C4 are held.
 - The store marker moves into C5 with the final winners of the last piece, and the drain starts as it leaves
   C6. A drain started as the marker left C5 read the tile while its last writes were still in C6.
 - The ten-cycle bound and latency_cycles are stated for streams without a conflict since the pipeline was last
   empty. After a conflict the hold of k-1 cycles has also counted stalled cycles, and a later beat waits in the
-  skid or C1.
+  skid, C0 or C1.
 
 The document Protocol models, kept with the models in model/, describes what they cover, what they leave out and
 the mutants that each check was seen to reject.
